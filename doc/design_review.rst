@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work, by reviewers who had no part
+in it and worked concrete cases through it. A second review of the plan followed (R2 below). Each fault
+that held is listed with its failing case, its severity, what changed, and the bench run, assertion or
+sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in ``designs/chip.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The ``SCK`` domain was held in reset while ``SPI_CS_N`` was high and released through a
+       synchronizer, so the first two bits of every frame were lost, and the end of a frame cleared the held
+       request while the ``CLK`` side was still taking it.
+     - serious
+     - ``SPI_CS_N`` clears only the bit counter and shift register. ``RST_N`` alone clears the request
+       toggle and the held request, with no release synchronizer.
+     - bench ``spi``: back-to-back frames at 20 MHz, the first frame after ``RST_N``, a frame cut short
+   * - DR-2
+     - ``SPI_MISO`` launched on the falling edge misses the host's 25 ns output budget by about 5 ns.
+     - serious
+     - ``SPI_MISO`` is launched on the rising edge, one bit ahead.
+     - sign-off timing of ``SPI_MISO`` in ``func``; bench ``spi`` read frames
+   * - DR-3
+     - One clock gate over the window, line store and run counters froze a pixel in the counters at every
+       input bubble, so latency varied and the last pixels of a line waited for the next line.
+     - serious
+     - The gate covers the window and line store only. The later stages run ungated with a valid bit.
+     - the top's latency assertion in every plane, in every run; bench ``workload`` (bubbles from the
+       ``VCLK`` to ``CLK`` beat) and ``boundaries`` (a line followed by a long gap)
+   * - DR-4
+     - Popping the output FIFO whenever it was not empty let it run dry inside a line when ``PCLK`` was
+       faster than ``VCLK``, tearing all four colors by one pixel.
+     - serious
+     - A line-start bit and a start level of 8 words, then one pop per cycle. Underflow is flagged.
+     - bench ``pclk_fast`` and ``pclk_slow`` (100 ppm each way, every pixel's position checked)
+   * - DR-5
+     - Configuration written in mid-page took effect at once, so a plane enable, a two-byte line length or
+       a width table changed on different lines.
+     - serious
+     - Shadow registers, copied together at the next page start.
+     - bench ``config``: enables, length and tables written in mid-page
+   * - DR-6
+     - With ``VID_PSYNC`` as a start pulse the last page's last four lines never left.
+     - serious
+     - ``VID_PSYNC`` and ``VID_LSYNC`` are levels, and the page end starts the closing lines.
+     - every bench run that ends a page, with all its output lines checked
+   * - DR-7
+     - The code hold check had 0.12 ns at the slow corner with a 2 ns ``FCLK`` chain, and a 52% ``PCLK``
+       duty cycle made it fail.
+     - serious
+     - The chain is sized from rise and fall delays at both corners. The duty cycle and input edge rate are
+       specified, and the constraints time both.
+     - sign-off output timing at slow and fast; the pinout table's pad slack
+   * - DR-8
+     - 10 pF is above the output pads' Liberty capacitance limit, so 26 pads fail the electrical check.
+     - serious
+     - The code and ``FCLK`` pad pins are listed under ``[[timing.macro_pin]]`` and held to their delay
+       tables' range.
+     - sign-off electrical check
+   * - DR-9
+     - A 16-word input FIFO overflowed during the line-end flush.
+     - serious
+     - 64 words, and the ``LREQ`` rule of R2-5.
+     - bench ``workload`` and ``fifo``: the overflow event stays clear
+   * - DR-10
+     - Leaving ``shift`` mode without a reset left scanned FIFO pointers, and the codes showed random data.
+     - serious
+     - Every reset synchronizer is held in reset while ``TEST_MODE`` is high.
+     - bench ``test_exit``: random scan state, then codes 0 until the first line
+   * - DR-11
+     - The plane's abstract blocks Metal5, so the planned Metal5 crossing of the planes did not exist.
+     - minor
+     - The top's nets use the channels between planes.
+     - first chip placement and global route
+   * - DR-12
+     - The plane is 1,013 um tall, and two planes with the row channel take 2,126 um of the 2,270 um core.
+     - minor
+     - The floorplan script checks the fit first.
+     - the floorplan check in CI
+   * - DR-13
+     - The video capture's setup loses 0.58 ns to the input pad's fall against rise delay at slow.
+     - minor
+     - The input edge rate is specified and used in the constraints.
+     - sign-off input timing at slow and fast
+   * - R2-1
+     - The run counters read only rows 3 and 5, so a step whose left end shows only in the center row gave
+       the same code for a 10-pixel and a 30-pixel step.
+     - serious
+     - Each step is measured on both rows that border the edge, the center row included, and on both
+       columns for vertical steps.
+     - model test ``test_review_steps``; bench cases ``review_a`` and ``review_b`` (codes 13 and 15)
+   * - R2-2
+     - The four closing white lines were paced only by output credit, so the last four lines of a page
+       left about 640 pixels early in their scans.
+     - serious
+     - Each closing line is a line period that the raster controller sends after ``VID_PSYNC`` falls, so
+       the line timing paces every output line.
+     - every bench run that ends a page; bench ``boundaries`` checks the line timing of the closing lines
+   * - R2-3
+     - A page start between two SPI frames of one configuration change applied half of it.
+     - serious
+     - A ``COMMIT`` register, written last, arms the copy, and any shadow write disarms it.
+     - bench ``config``
+   * - R2-4
+     - The ``CLK`` side's copy of the SPI request toggle was cleared by reset, so a toggle left at 1 by scan
+       or by a frame before a soft reset replayed a stale write.
+     - serious
+     - The copy loads from the synchronized toggle while the register block is in reset, and the soft reset
+       leaves the register block alone.
+     - bench ``test_exit`` and ``resets``
+   * - R2-5
+     - ``LREQ`` had no rule, and lines 4 cycles apart overflowed the input FIFO within a few lines.
+     - serious
+     - Each rising edge of ``LREQ`` permits one line, and it rises only after the previous line's flush
+       has been dispatched.
+     - bench ``fifo``: lines started at the earliest moment the rule allows; overflow event stays clear
+   * - R2-6
+     - A reset released in mid-line took the rest of the line as the first line of a new page.
+     - serious
+     - After a reset, video is discarded until ``VID_PSYNC`` has been low and a line starts with it high.
+     - bench ``resets``

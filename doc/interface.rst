@@ -1,0 +1,420 @@
+Interface
+=========
+
+sezana-ret takes four binary color planes from the raster controller at 1200 dpi and sends each laser
+modulator a 6-bit code for every pixel. This document gives what you see at the pads and in the
+registers, in enough detail to verify the chip from it. The algorithm behind the codes is in the plan,
+section "Edge smoothing".
+
+Pads
+----
+
+All inputs use ``sg13g2_IOPadIn``. The code and forwarded-clock outputs use ``sg13g2_IOPadOut30mA``, and
+the other outputs use ``sg13g2_IOPadOut16mA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Port
+     - Dir
+     - Clock
+     - Function
+   * - West
+     - ``VCLK``
+     - in
+     - ``VCLK``
+     - video clock, 96 MHz, runs continuously
+   * - West
+     - ``VID_C``, ``VID_M``, ``VID_Y``, ``VID_K``
+     - in
+     - ``VCLK``
+     - pixel bits, 1 is ink
+   * - West
+     - ``VID_LSYNC``
+     - in
+     - ``VCLK``
+     - high for every pixel of a line
+   * - West
+     - ``VID_PSYNC``
+     - in
+     - ``VCLK``
+     - high for every line of a page
+   * - West
+     - ``LREQ``
+     - out
+     - none
+     - each rising edge permits one line
+   * - West
+     - ``CLK``
+     - in
+     - ``CLK``
+     - core clock, 105 MHz; scan clock in test mode
+   * - West
+     - ``RST_N``
+     - in
+     - none
+     - reset, active low, asynchronous assertion
+   * - West
+     - ``SPI_SCK``, ``SPI_CS_N``, ``SPI_MOSI``
+     - in
+     - ``SCK``
+     - SPI, mode 0, up to 20 MHz
+   * - West
+     - ``SPI_MISO``
+     - out
+     - ``SCK``
+     - SPI read data
+   * - West
+     - ``IRQ``
+     - out
+     - none
+     - interrupt, active high level
+   * - East
+     - ``PCLK``
+     - in
+     - ``PCLK``
+     - pixel clock from the laser engine, 96 MHz
+   * - East
+     - ``CODE_C[5:0]``, ``CODE_M[5:0]``
+     - out
+     - ``FCLK0``
+     - codes of planes C and M
+   * - East
+     - ``FCLK0``
+     - out
+     - ``FCLK0``
+     - forwarded clock for C and M
+   * - North
+     - ``CODE_Y[5:0]``, ``CODE_K[5:0]``
+     - out
+     - ``FCLK1``
+     - codes of planes Y and K
+   * - North
+     - ``FCLK1``
+     - out
+     - ``FCLK1``
+     - forwarded clock for Y and K
+   * - South
+     - ``TEST_MODE``, ``SCAN_EN``
+     - in
+     - none
+     - test mode and scan shift enable, low in normal use
+   * - South
+     - ``SCAN_IN[3:0]``
+     - in
+     - ``CLK``
+     - scan chain inputs
+   * - South
+     - ``SCAN_OUT[3:0]``
+     - out
+     - ``CLK``
+     - scan chain outputs
+
+Each side also has one ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` pad, and the east and north sides have a
+second ``IOVSS`` pad, because 13 outputs switch into 10 pF on one edge there.
+
+Board conditions
+----------------
+
+The budgets below hold under these conditions, which the constraints model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Input edge rate at any input pad
+     - 1.0 ns at most, 10% to 90%
+   * - ``PCLK`` duty cycle
+     - 48% to 52%
+   * - Load of ``CODE_*``, ``FCLK0`` and ``FCLK1``
+     - 10 pF
+   * - Load of ``LREQ``, ``IRQ``, ``SPI_MISO`` and ``SCAN_OUT[3:0]``
+     - 2 pF
+   * - Frequency difference between ``PCLK`` and ``VCLK``
+     - 100 ppm at most
+
+Video input
+-----------
+
+The chip samples ``VID_*`` on the rising edge of ``VCLK``. The data must be valid from 6.8 ns after one
+rising edge at the ``VCLK`` pad until 1.0 ns after the next one.
+
+A line is the run of cycles in which ``VID_LSYNC`` is sampled high, so two lines must be separated by at
+least one cycle with ``VID_LSYNC`` low. ``VID_PSYNC`` is sampled on the first pixel of each line. A page
+starts with the first line that has ``VID_PSYNC`` high after ``VID_PSYNC`` has been sampled low at any cycle.
+Lines with ``VID_PSYNC`` high that arrive before that are discarded, so after a reset the chip ignores
+video until it has seen ``VID_PSYNC`` low and then a line with ``VID_PSYNC`` high. A line that is already in
+progress when the video port opens after a reset is ignored as a whole.
+
+Each page line is sent to the planes with exactly the active line length (``LEN``). A line that ends early
+is padded with white and sets the short-line event. Pixels beyond ``LEN`` are dropped and set the
+long-line event.
+
+The image row that is smoothed lags the input by four lines, so a page ends with four closing line
+periods. After ``VID_PSYNC`` falls, the raster controller must send exactly four more lines with
+``VID_PSYNC`` low, each after its own rising edge of ``LREQ``. Their pixel values are ignored and they are
+treated as white, and while they arrive the last four image lines of the page leave at the code ports.
+Further lines with ``VID_PSYNC`` low are discarded.
+
+Line request
+------------
+
+``LREQ`` paces the raster controller. Each rising edge of ``LREQ`` permits exactly one line. The
+controller must not start a line while ``LREQ`` is low, and it must see ``LREQ`` fall and rise again
+before the next line. ``LREQ`` rises when the chip has finished sending the previous line, including its
+flush, to the planes. It falls when the first pixel of the permitted line leaves the input FIFO, a few
+cycles after the line starts. Because a line may only start once the previous line has been fully
+processed, the input FIFO never holds more than the pixels that arrive during one line's lead-in of
+``REACH`` core cycles, and it cannot overflow when this rule is kept.
+
+The gap between lines is then about ``REACH`` plus 15 ``VCLK`` cycles, so with lines of 10,240 pixels the
+chip accepts about 95.5 Mpix/s per plane (the measured figure is in the run records). Shorter lines lose a
+larger share to the gap.
+
+``LREQ`` is low during reset and until every video port has opened.
+
+Code output
+-----------
+
+Each output word holds four codes, one per plane. A code is a 4-bit pulse width in bits 3 to 0 and a
+2-bit phase in bits 5 and 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Pulse position
+   * - 0
+     - centered in the pixel
+   * - 1
+     - aligned to the start of the pixel (the left side)
+   * - 2
+     - aligned to the end of the pixel (the right side)
+   * - 3
+     - never sent
+
+A code with width 0 is always sent as 0. Between lines, and in every plane that is disabled, the code is
+0.
+
+The codes change on the rising edge of ``PCLK``. ``FCLK0`` and ``FCLK1`` are ``PCLK`` inverted and delayed
+by a fixed chain, and the modulators sample on their rising edge. At the modulator pins the codes must meet
+4.7 ns of setup and 1.0 ns of hold against the rising ``FCLK`` edge.
+
+An output line starts once the output FIFO holds 8 words of it, and then one word leaves on every ``PCLK``
+cycle until the line ends. The line's pixels leave in order, without gaps, as long as ``PCLK`` is within
+100 ppm of ``VCLK``. If the output FIFO runs empty inside a line, the code is 0 for that cycle, the
+underflow event is set, and the line continues with the next word.
+
+SPI port
+--------
+
+The port works in SPI mode 0 (clock idle low, data sampled on the rising edge), most significant bit first,
+with ``SPI_SCK`` up to 20 MHz. A frame starts when ``SPI_CS_N`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Byte 0
+     - Byte 1
+     - Byte 2
+   * - Write
+     - 0, address[6:0]
+     - data
+     - none
+   * - Read
+     - 1, address[6:0]
+     - dummy
+     - data from the chip on ``SPI_MISO``
+
+The chip launches ``SPI_MISO`` on the rising edge of ``SPI_SCK``, one bit ahead of the host's sampling
+edge. Data bit 7 is launched on rising edge 16 and sampled by the host on rising edge 17, and bit 0 is
+sampled on edge 24. Outside the data byte of a read, ``SPI_MISO`` is 0. ``SPI_MOSI`` and ``SPI_CS_N`` must
+be valid 20 ns before a rising ``SPI_SCK`` edge, and ``SPI_MISO`` is valid 25 ns after it.
+
+A write takes effect about 40 ns after rising edge 16. A read captures the register about 40 ns after
+rising edge 8. Frames may follow each other with ``SPI_CS_N`` high for one ``SPI_SCK`` period. A frame that
+is cut short by ``SPI_CS_N`` rising has no effect, and the next frame starts cleanly.
+
+Registers
+---------
+
+The registers are 8 bits wide and live in the ``CLK`` domain. Unused addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x5E
+     - identity
+   * - 0x01
+     - ``CTRL``
+     - shadow
+     - 0x0F
+     - bits 3 to 0 enable planes K, Y, M, C (bit 0 is C)
+   * - 0x02
+     - ``LEN_LO``
+     - shadow
+     - 0x00
+     - line length, bits 7 to 0
+   * - 0x03
+     - ``LEN_HI``
+     - shadow
+     - 0x28
+     - line length, bits 13 to 8 in bits 5 to 0
+   * - 0x04
+     - ``STATUS``
+     - read
+     - 0x00
+     - bit 0 page in progress, bit 1 ``LREQ``, bit 2 commit pending, bit 3 output line in progress
+   * - 0x05
+     - ``INT_STATUS``
+     - write 1 to clear
+     - 0x00
+     - events, see below
+   * - 0x06
+     - ``INT_MASK``
+     - read and write
+     - 0x00
+     - a 1 lets the event of the same bit raise ``IRQ``
+   * - 0x07
+     - ``COMMIT``
+     - read and write
+     - 0x00
+     - bit 0 arms the shadow set for the next page start
+   * - 0x08
+     - ``SOFT_RESET``
+     - write
+     - none
+     - writing 0xA5 resets the video path, reads 0
+   * - 0x10 to 0x17
+     - ``TABLE_C``
+     - shadow
+     - identity
+     - width table of plane C, two entries per byte
+   * - 0x18 to 0x1F
+     - ``TABLE_M``
+     - shadow
+     - identity
+     - width table of plane M
+   * - 0x20 to 0x27
+     - ``TABLE_Y``
+     - shadow
+     - identity
+     - width table of plane Y
+   * - 0x28 to 0x2F
+     - ``TABLE_K``
+     - shadow
+     - identity
+     - width table of plane K
+
+Byte i of a table holds entry 2i in bits 3 to 0 and entry 2i+1 in bits 7 to 4. Entry k is the pulse width
+for coverage index k, and the identity table (entry k = k) is loaded at reset.
+
+The line length in use is clamped to 64 to 10,240 when it is loaded. The reset value is 10,240.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``INT_STATUS`` bit
+     - Event
+   * - 0
+     - input FIFO overflow, a pixel was lost
+   * - 1
+     - output FIFO underflow inside a line
+   * - 2
+     - a short line was padded
+   * - 3
+     - a long line was cut
+   * - 4
+     - a page started
+   * - 5
+     - the last closing line of a page was sent to the planes
+
+``IRQ`` is high while any bit of ``INT_STATUS`` is set whose ``INT_MASK`` bit is set.
+
+Shadow registers and page start
+-------------------------------
+
+``CTRL``, ``LEN_LO``, ``LEN_HI`` and the four tables are shadow registers. A write changes only the shadow
+copy, and a read returns the shadow copy. The values in use change only at a page start, in all four
+planes together, and only if the set was committed.
+
+To change the configuration, write the shadow registers in any order and then write 1 to ``COMMIT``. At
+the next page start the chip copies the whole shadow set into use and clears ``COMMIT``. If ``COMMIT`` is
+not set at a page start, the page runs with the values in use before. A write to any shadow register
+clears ``COMMIT``, so a page start that falls between the writes of a set never applies half of it.
+Writing 0 to ``COMMIT`` withdraws a commit.
+
+The copy happens when the first pixel of the page leaves the input FIFO, after every code of the
+previous page that is still in the planes has been computed.
+
+Resets
+------
+
+``RST_N`` resets the whole chip. It is asserted asynchronously and released through a synchronizer in
+each clock domain. Release ``RST_N`` while ``SPI_SCK`` is low.
+
+The soft reset (0x08) resets only the video path: the video capture, both FIFOs, the dispatcher, the four
+planes and the code ports. It keeps every register, ``INT_STATUS``, ``COMMIT`` and the SPI port, and lasts
+4 ``CLK`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What you see
+   * - ``RST_N``
+     - everything
+     - ``LREQ``, ``IRQ``, ``SPI_MISO`` and the codes are 0; registers return to their reset values
+   * - soft reset
+     - the video path
+     - ``LREQ`` and the codes are 0; lines in progress and pixels in the FIFOs are lost; the next page must
+       start as after ``RST_N``
+   * - ``SPI_CS_N`` high
+     - the SPI bit counter and shift register
+     - a frame in progress is dropped
+   * - ``TEST_MODE`` falling
+     - every domain, through its reset synchronizer
+     - as after ``RST_N``; only the SPI port's held request keeps its scanned value, and it is never
+       taken as a new request
+
+No port accepts a transfer while the logic behind it is in reset. The video port opens when the video
+capture and the dispatcher have both left reset, and ``LREQ`` rises only once all three video domains have
+left reset. The code ports send 0 until the ``PCLK`` side and the dispatcher have both left reset. SPI
+writes that complete while the register block is in reset are ignored, and reads return 0.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A register write in the same cycle as the page-start copy
+     - the copy uses the values before the write, then the write applies
+   * - A write of 1 to an ``INT_STATUS`` bit in the same cycle as a new event of that bit
+     - the bit stays set
+   * - A shadow write after ``COMMIT`` and before the page start
+     - ``COMMIT`` is cleared and the page runs with the old values
+   * - An SPI frame that completes while the register block is in reset
+     - a write is ignored and a read returns 0
+   * - An SPI frame after a reset whose request toggle was left at 1
+     - the toggle is taken as the current state, so no earlier request is repeated
+   * - A soft reset written during an SPI frame
+     - the frame completes normally, because the SPI port is outside the video path
+   * - A line that starts while ``LREQ`` is low, or a second line after one rising edge
+     - not allowed; pixels may be lost and the overflow event set
+   * - A new page before the four closing lines
+     - the previous page's last lines are not sent

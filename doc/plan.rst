@@ -1,0 +1,288 @@
+Plan
+====
+
+sezana-ret is an edge-smoothing processor for the video path of a tandem color laser printer, built in
+IHP SG13G2. It receives four binary planes (C, M, Y, K) at 1200 dpi from the raster controller, finds the
+stair steps along near-horizontal and near-vertical edges, and sends each modulator a 6-bit code per
+pixel, a 4-bit pulse width and a 2-bit phase. The core runs at 105 MHz and takes one pixel per plane per
+clock, which carries 96 Mpix/s video. What you see at the pads and registers is specified in the
+interface document. This document is the rest of the specification, with the floorplan and clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Configuration
+     - Contents
+   * - plane
+     - ``ret_plane``
+     - ``signoff/plane.toml``
+     - line store (two SRAMs), window, run measurement, interpolator, clock gate
+   * - chip
+     - ``sezana_chip``
+     - ``signoff/chip.toml``
+     - pads, four planes, video capture, FIFOs, dispatcher, SPI port and registers, code ports, reset and
+       test control
+
+The plane is a hardened partition, placed four times as ``u_plane_c``, ``u_plane_m``, ``u_plane_y`` and
+``u_plane_k``. Its parameter ``REACH`` is the run search reach in pixels each way, and the top overrides no
+parameter. The modes are ``func`` and ``shift``.
+
+Edge smoothing
+--------------
+
+A pixel bit of 1 is ink and 0 is paper. Everything outside the image is white: rows above a page's first
+line, columns before 0 or at or beyond the line length ``LEN``, and the closing lines of a page.
+
+The window holds 9 rows by 2 x ``REACH`` + 1 columns around the center pixel P. Write W[r][c] for row r
+(0 to 8, where row 8 is the newest line) and column c (-``REACH`` to +``REACH``), so that P = W[4][0].
+The neighbours are U = W[3][0], D = W[5][0], L = W[4][-1] and R = W[4][1].
+
+**Horizontal candidate.** It applies when exactly one of U and D differs from P. Let E be row 3 if U differs
+and row 5 if D differs, and Q the other color. A column c belongs to the step when W[4][c] = P and
+W[E][c] = Q. The left run a counts the columns -1, -2 and onwards that belong to the step, up to
+``REACH``, and the right run b counts columns 1, 2 and onwards. The step length is L = a + b + 1.
+
+Each end of the step has a type, taken from the first column beyond it. If only row 4 changes color there,
+the end is of type -1, because the other color takes over the center row. If only row E changes, the end
+is of type +1. If both change, or the run reached ``REACH``, the end is open (type 0). Both rows bordering
+the edge are measured, so that the end of a step is found whichever row it shows in.
+
+**Vertical candidate.** It applies when exactly one of L and R differs from P, and it is the same with rows
+and columns exchanged. E is column -1 or +1, the runs go up through rows 3 to 0 and down through rows 5 to
+8, so each is at most 4.
+
+**Selection.** With no candidate the pixel is plain, and its code is T[15] with phase 0 if P is ink and 0
+otherwise, where T is the plane's width table. With both, the one with the longer step is taken, and the
+horizontal one on a tie.
+
+**Coverage.** Let tl and tr be the types of the left (or upper) and right (or lower) end, nl = 2a + 1,
+nr = 2b + 1 and den = 2L. The fraction h of the pixel that the other color takes, between 0 and 1/2, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - (tl, tr)
+     - h
+   * - (-1, +1)
+     - min(nl, L) / den
+   * - (+1, -1)
+     - min(nr, L) / den
+   * - (-1, 0)
+     - nl / (2 den)
+   * - (0, -1)
+     - nr / (2 den)
+   * - (-1, -1)
+     - min(nl, nr) / den
+   * - any other
+     - 1/2
+
+These are the areas under a straight edge that runs from the middle of one end of the step to the middle
+of the other, taken at the pixel's center. The quotient q = floor(16 h) is computed exactly in integers and
+lies between 0 and 8. The coverage index is k = min(15, 8 + q) for an ink pixel and k = 8 - q for a paper
+pixel.
+
+**Code.** The width is T[k]. A horizontal candidate gives phase 0. A vertical candidate aligns the pulse
+with the ink, which lies on the side of column E for a paper pixel and on the other side for an ink
+pixel: phase 1 when that is the left and 2 when it is the right. A code with width 0 is sent as 0, and a
+disabled plane sends 0.
+
+The reference model, ``model/sezana_model.py``, implements this section directly on the image.
+
+Plane pipeline
+--------------
+
+Each plane takes the dispatcher's word in every cycle in which ``in_valid`` is high. A line is ``LEN``
+pixels followed by ``REACH`` white flush columns, so that the last pixel reaches the center without the
+next line.
+
+1. **Line store.** Two single-port 1024x64 SRAMs, addressed together, hold the previous eight lines, eight
+   rows by 16 pixels per address. Each group of 16 pixels makes one read (the next group, ahead of need)
+   and one write (the finished group, rows shifted by one, with the new line added). Lines of 10,240
+   pixels use 640 addresses. A line count that restarts at each page makes the rows above the first line
+   read as white, whatever the SRAM holds. The read data go straight into flops beside the SRAM pins.
+2. **Window.** The newest column enters at column +``REACH``. The window and the line store sit behind one
+   clock gate, which is closed in every cycle without an advance and while the plane is disabled.
+3. **Run measurement.** A prefix AND over each pair condition gives the run as a thermometer, and the
+   first failing column gives the end type. It is not gated, and neither are the stages after it.
+4. **Interpolator.** A restoring divider over two stages gives q, then the width table gives the code.
+
+The advance strobe is registered and travels beside the data as a valid bit. From the edge that loads a
+pixel into the window center to the edge that writes its code into the output FIFO takes exactly 7
+``CLK`` cycles in every plane: five stages in the plane, whose last is its output register, the top's
+transport register, and the FIFO write. An assertion in the top checks this in every enabled plane.
+
+Chip data path
+--------------
+
+Six flops at the west pads sample the video on ``VCLK``. The capture logic writes pixel words, one end word
+after each line, and the line's page flags into a 64-word asynchronous FIFO with Gray pointers, which
+crosses into ``CLK``.
+
+The dispatcher pops one word per cycle and sends the same word to all four planes, so the planes run in
+lockstep. It sends each line with exactly ``LEN`` pixels and then ``REACH`` flush columns, and the four
+closing lines of a page as white. An advance whose center pixel lies on a line that has an output row (the
+fifth line of a page and later) and inside the line is an output. The dispatcher's own output valid,
+delayed 7 cycles, writes the output FIFO. It only sends an output when the output FIFO has room for it and
+for every output in flight.
+
+The output FIFO holds 32 words of four codes with a line-start and a line-end bit, with one pair of
+pointers, so all four codes of a pixel leave in the same ``PCLK`` cycle. Its C and M storage lies at the
+east code port and its Y and K storage at the north code port. The ``PCLK`` side starts a line once 8
+words of it are stored and then pops on every cycle to the line-end word. The code registers sit beside
+their pads.
+
+The SPI port shifts frames on ``SPI_SCK``. A finished request is held, with a toggle that crosses into
+``CLK`` through a two-flop synchronizer. The ``CLK`` side keeps the last toggle value it has taken, and
+while the register block is in reset it loads that copy from the synchronizer on every cycle. A toggle left
+at 1 by scan or by an earlier frame is therefore never taken as a new request. Read data cross back in a
+register that is stable for several ``SPI_SCK`` periods before the port samples it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``CLK``
+     - pad ``CLK``
+     - 9.524 ns
+     - planes, dispatcher, registers, FIFO sides
+   * - ``VCLK``
+     - pad ``VCLK``
+     - 10.417 ns
+     - video capture, input FIFO write
+   * - ``PCLK``
+     - pad ``PCLK``
+     - 10.417 ns
+     - output FIFO read, code registers
+   * - ``FCLK0``, ``FCLK1``
+     - ``PCLK`` inverted and delayed
+     - 10.417 ns
+     - forwarded with the codes
+   * - ``SCK``
+     - pad ``SPI_SCK``
+     - 50 ns
+     - SPI shift register
+   * - ``CLK`` in ``shift``
+     - pad ``CLK``
+     - 40 ns
+     - every flop, through test clock muxes
+
+The four functional clocks are asynchronous to each other. Every crossing is a FIFO, a toggle handshake or
+a two-flop synchronizer, and its constraint is ``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold``.
+
+Resets and test
+---------------
+
+``RST_N`` is asserted asynchronously and released through a synchronizer in the register block's and the
+video path's ``CLK`` domain, in ``VCLK`` and in ``PCLK``. The ``SCK`` domain has none, because ``SPI_SCK``
+runs only inside a frame. ``SPI_CS_N`` high clears only the bit counter and shift register, and ``RST_N``
+alone clears the request toggle and the held request. The soft reset enters the three video-path
+synchronizers as a second asynchronous source.
+
+In ``shift`` mode ``TEST_MODE`` and ``SCAN_EN`` are high. Clock muxes behind a wrapper drive every flop from
+``CLK``, the reset synchronizers are bypassed by ``RST_N``, and the clock gates are forced on through their
+test enable. While ``TEST_MODE`` is high each synchronizer is held in reset, so every domain leaves test
+mode through a clean reset and no scanned FIFO pointer reaches a port. Chain i runs from ``SCAN_IN[i]``
+through part of the top's flops and then through one plane to ``SCAN_OUT[i]``.
+
+Memories
+--------
+
+The eight SRAMs are ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, two per plane, behind one wrapper with the BIST
+inputs tied off and ``A_DLY`` tied to 1. The access time at the slow corner is 7.3 ns. With the 5% derate and
+0.3 ns of uncertainty, 9.524 - 1.05 x 7.3 - 0.3 = 1.56 ns remains for the wire and the flop's setup, so the
+read data go straight into flops.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Value
+   * - Core cycles per line
+     - ``LEN`` + ``REACH``
+     - 10,272 at 10,240 and ``REACH`` 32
+   * - Shortest line at full video rate
+     - (``LEN`` + ``REACH``) / 105 MHz <= ``LEN`` / 96 MHz
+     - ``LEN`` >= 10.7 x ``REACH``, 341 pixels at 32
+   * - Input FIFO
+     - pixels arriving during one lead-in of ``REACH`` cycles, plus synchronizer and ``LREQ`` delay
+     - 0.91 x ``REACH`` + 6, 50 at 48, of 64
+   * - Output FIFO start level
+     - a 100 ppm drift over 10,240 pixels is 1 pixel, the ``VCLK`` to ``CLK`` beat and the synchronizers
+       take 4
+     - 8 words
+   * - Output FIFO depth
+     - start level, 7 outputs in flight, synchronizer delay of the read pointer, and the flush
+     - 32 words
+   * - Line store
+     - 10,240 / 16 pixels per address
+     - 640 of 1,024 addresses
+   * - Window
+     - 9 x (2 x ``REACH`` + 1)
+     - 585 flops at 32
+
+Floorplan
+---------
+
+The die is square, 2,850 um on a side: a 70 um seal-ring margin, the 180 um pad ring, a TopMetal2 core
+ring and a core of about 2,270 um. Each side has room for 29 pads of 80 um between the corners, and uses
+at most 19.
+
+A plane is 800 um wide and 1,013 um tall. One SRAM lies along the top edge with its pins facing down and
+the other along the bottom edge, mirrored, with its pins facing up. The logic band between them, about
+340 um tall, holds the read-data flops along both pin rows, the window in the middle, and the run
+measurement and interpolator toward the west edge, where all signal pins sit. The plane routes signals on
+Metal2 to Metal4. Its Metal5 straps block Metal5 in its abstract, so the top's nets run in the channels
+between planes.
+
+The four planes stand in a two-by-two array in one orientation, C at the south-east, M at the north-east,
+Y at the north-west and K at the south-west, with a 100 um channel between rows and a 120 um channel
+between columns. Two planes and the row channel take 2,126 um of the 2,270 um core height, which leaves
+about 144 um for the north code port. The floorplan script checks this fit first. A 450 um strip along the
+west edge holds the video capture against its pads, the input FIFO, the dispatcher, the SPI port and
+registers, and reset and test control. The code ports hold the output FIFO storage and the code registers
+beside the east and north code pads. K is the far plane, and its codes run to the north port through the
+central channel with one register stage at the top, like every other plane's.
+
+Power
+-----
+
+Each plane has Metal1 rails, horizontal Metal5 straps that cross the SRAMs' vertical Metal4 supply pins,
+and vertical TopMetal1 straps that are its supply pins. The top has the TopMetal2 core ring and pad straps,
+vertical TopMetal1 straps at the planes' pitch, which continue across the planes, and Metal5 straps over
+its own logic. The 3% static drop is shared as 1% inside a plane and 2% from the pads to the plane pins.
+
+Budgets
+-------
+
+The video capture has 10.417 - 6.8 = 3.6 ns for setup and 1.0 ns for hold, at both corners, between the
+input pads and a ``VCLK`` tree that starts at its own pad. At the slow corner a falling input takes 0.7 ns
+through ``sg13g2_IOPadIn`` against 0.13 ns for a rising ``VCLK``, so about 2.7 ns remain after uncertainty,
+before the derate and the flop's setup. The capture flops are placed at the pads and the tree is short.
+
+For the codes, let d be the data's arrival at its pad and f that of the ``FCLK`` edge, both from the
+``PCLK`` edge at its pad. With an inverted ``FCLK``, setup needs d - f <= 5.208 - 4.7 - 0.3 = 0.21 ns and
+hold needs d - f >= -5.208 + 1.0 + 0.05 = -4.16 ns. The window is 4.37 ns wide and centered at -1.97 ns. A
+``PCLK`` duty cycle of 48% to 52% moves the falling edge by 0.21 ns each way, which the constraints add to
+both checks. The ``FCLK`` edge starts from the falling edge of ``PCLK``, 0.57 ns later through the input pad
+at the slow corner than the rising edge that launches the codes. The output pads take about 4.1 ns into
+10 pF at the slow corner, and the 5% derate on both pads and the chain costs about 0.6 ns each way. A chain
+of about 1.2 ns typical (1.7 ns slow) leaves about 1.5 ns each way at the slow corner.
+
+The plan is about 31,000 cells: about 6,750 in each plane and 4,000 at the top. The window is the largest
+part of a plane.

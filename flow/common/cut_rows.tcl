@@ -1,0 +1,6 @@
+# Rows around macros
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+
+# Drop the slivers left beside a macro, which would only collect stray cells
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 20
