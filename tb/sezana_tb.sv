@@ -40,12 +40,13 @@ module sezana_tb;
   localparam int ARM_DISARM = 3;
   localparam int ARM = 4;
   localparam int OUTPUT_ACTIVE = 5;
+  localparam int DONE_AT_END = 6;
 
   // Chip pins
   logic CLK;
   logic VCLK;
   logic PCLK;
-  logic RST_N = 1'b0;
+  logic RST_N = 1'b1;
   logic VID_C;
   logic VID_M;
   logic VID_Y;
@@ -177,6 +178,10 @@ module sezana_tb;
   task automatic complain(input string text);
     errors++;
     $display("%0.3f ns: ERROR bench: %s", $realtime, text);
+  endtask
+
+  task automatic note(input string text);
+    $display("%0.3f ns: %s", $realtime, text);
   endtask
 
   function automatic int total_errors();
@@ -318,7 +323,7 @@ module sezana_tb;
   endtask
 
   task automatic reset_chip();
-    $display("%0.3f ns: reset", $realtime);
+    note("reset");
     RST_N = 1'b0;
     reset_taking_effect(100.0);
     #(300.0);
@@ -338,7 +343,7 @@ module sezana_tb;
     page_count++;
     queued_before = u_receiver.lines_queued;
     lines_before = u_raster.lines_sent;
-    $display("%0.3f ns: page %0d: case %s", $realtime, page, case_name[id]);
+    note($sformatf("page %0d: case %s", page, case_name[id]));
     u_receiver.expect_page(case_codes[id], case_height[id], case_length[id], page);
     u_raster.hold_line = hold_line;
     fork
@@ -369,6 +374,11 @@ module sezana_tb;
           end
           ARM: begin
             u_spi.write(COMMIT, 8'h01);
+          end
+          DONE_AT_END: begin
+            u_spi.write(INT_STATUS, PAGE_DONE);
+            wait (u_raster.holding);
+            u_spi.expect_register(INT_STATUS, 8'h00, PAGE_DONE, "page done before the last closing line");
           end
           OUTPUT_ACTIVE: begin
             wait (u_raster.lines_sent == lines_before + 5);
@@ -475,8 +485,18 @@ module sezana_tb;
     run_page(review_a, -1, review_b, NEXT_CASE, 8'h00);
     run_page(review_b, -1, tables, NEXT_CASE, 8'h00);
     run_page(tables, case_height[tables], short_line, NEXT_CASE, 8'h00);
+
+    // Lines with PSYNC low after the closing lines are discarded
+    #(GAP_NS);
+    u_spi.write(INT_STATUS, PAGE_START | PAGE_DONE);
+    note("two lines between pages");
+    u_raster.send_line(0, case_width[tables], 1'b1, 1'b0, 1'b0);
+    u_raster.send_line(0, case_width[tables], 1'b1, 1'b0, 1'b0);
+    #(GAP_NS);
+    u_spi.expect_register(INT_STATUS, 8'h00, 8'h3f, "INT_STATUS after lines between pages");
+
     run_page(short_line, -1, long_line, NEXT_CASE, SHORT_LINE);
-    run_page(long_line, case_height[long_line] + 2, -1, NOTHING, SHORT_LINE | LONG_LINE);
+    run_page(long_line, case_height[long_line] + 3, -1, DONE_AT_END, SHORT_LINE | LONG_LINE);
     finish_pages();
     u_spi.expect_register(STATUS, 8'h00, 8'h0d, "STATUS after the last page");
     clear_interrupts(SHORT_LINE | LONG_LINE | PAGE_START | PAGE_DONE, SHORT_LINE | PAGE_DONE);
@@ -508,6 +528,7 @@ module sezana_tb;
     start_clocks(PCLK_NS);
 
     // Frames inside the reset are ignored, and a read returns 0
+    note("frames in reset");
     #(100.0);
     u_spi.write(INT_MASK, 8'h3f);
     u_spi.expect_register(ID, 8'h00, 8'hff, "read in reset");
@@ -515,6 +536,7 @@ module sezana_tb;
     reset_shadow();
 
     // The first frame starts as the reset ends
+    note("first frame as RST_N rises");
     write_register(INT_MASK, 8'h15);
     u_spi.expect_register(INT_MASK, 8'h15, 8'hff, "first write after reset");
     wait_lreq(3000.0, "after reset");
@@ -524,6 +546,7 @@ module sezana_tb;
     u_spi.expect_register(STATUS, 8'h02, 8'h0f, "STATUS when idle");
 
     // Unmapped addresses read 0 and keep nothing, read-only registers ignore writes
+    note("unmapped and read-only addresses");
     unmapped = '{7'h09, 7'h0f, 7'h30, 7'h55, 7'h7f};
     foreach (unmapped[k]) begin
       u_spi.write(unmapped[k], 8'hff);
@@ -536,6 +559,7 @@ module sezana_tb;
     u_spi.expect_register(INT_STATUS, 8'h00, 8'hff, "INT_STATUS after writes elsewhere");
 
     // Frames back to back, each read right after its write
+    note("frames back to back");
     write_register(LEN_LO, 8'ha5);
     u_spi.expect_register(LEN_LO, 8'ha5, 8'hff, "read after write");
     write_register(TABLE_C + 7'h13, 8'h3c);
@@ -553,6 +577,7 @@ module sezana_tb;
     u_spi.expect_register(TABLE_C + 7'h01, 8'h32, 8'hff, "neighbour of a written table byte");
 
     // COMMIT arms, disarms, and is cleared by a shadow write
+    note("COMMIT");
     u_spi.write(COMMIT, 8'h01);
     u_spi.expect_register(COMMIT, 8'h01, 8'hff, "COMMIT armed");
     u_spi.expect_register(STATUS, 8'h06, 8'h0f, "STATUS with COMMIT pending");
@@ -567,6 +592,7 @@ module sezana_tb;
     u_spi.write(COMMIT, 8'h00);
 
     // Frames cut short write nothing, and the next frame starts clean
+    note("frames cut short");
     u_spi.frame(1'b0, INT_MASK, 8'h33, 15, value);
     u_spi.frame(1'b0, INT_MASK, 8'h33, 12, value);
     u_spi.frame(1'b0, INT_MASK, 8'h33, 3, value);
@@ -579,6 +605,7 @@ module sezana_tb;
     u_spi.expect_register(INT_MASK, 8'h11, 8'hff, "write after frames cut short");
 
     // Only 0xA5 resets the video path, which closes the ports for a while
+    note("soft reset");
     falls = lreq_falls;
     u_spi.write(SOFT_RESET, 8'h5a);
     #(2000.0);
@@ -605,7 +632,7 @@ module sezana_tb;
     program_case(tables);
     run_page(tables, -1, -1, NOTHING, 8'h00);
 
-    $display("%0.3f ns: page %0d: case %s, cut by RST_N", $realtime, page_count, case_name[tables]);
+    note($sformatf("page %0d: case %s, cut by RST_N", page_count, case_name[tables]));
     u_receiver.expect_page(case_codes[tables], case_height[tables], case_length[tables], page_count);
     page_count++;
     lines_before = u_raster.lines_sent;
@@ -617,7 +644,7 @@ module sezana_tb;
         wait (u_raster.sending);
         u_raster.hold = 1'b1;
         repeat (30) @(posedge VCLK);
-        $display("%0.3f ns: RST_N falls in line 6 and at edge 8 of a frame", $realtime + 410.0);
+        note("RST_N falls 410 ns from now, in line 6 and after edge 8 of a frame");
         fork
           u_spi.frame(1'b0, INT_MASK, 8'h3f, 12, unused_data);
           begin
@@ -636,7 +663,7 @@ module sezana_tb;
         if (LREQ !== 1'b0) complain("LREQ is high in reset");
 
         // Release with SCK low, and start a frame and a line at once
-        $display("%0.3f ns: RST_N rises, with a frame and a line at once", $realtime);
+        note("RST_N rises, with a frame and a line at once");
         RST_N = 1'b1;
         release_ns = $realtime;
         reset_shadow();
@@ -647,6 +674,7 @@ module sezana_tb;
             #(1.0);
             if (LREQ !== 1'b0) complain("LREQ is high as the reset ends");
             wait_lreq(3000.0, "after reset");
+            note($sformatf("LREQ rises %0.1f ns after RST_N", $realtime - release_ns));
           end
         join
         u_raster.hold = 1'b0;
@@ -676,7 +704,7 @@ module sezana_tb;
     program_case(tables);
     run_page(tables, -1, -1, NOTHING, 8'h00);
 
-    $display("%0.3f ns: page %0d: case %s, cut by a soft reset", $realtime, page_count, case_name[tables]);
+    note($sformatf("page %0d: case %s, cut by a soft reset", page_count, case_name[tables]));
     u_receiver.expect_page(case_codes[tables], case_height[tables], case_length[tables], page_count);
     page_count++;
     lines_before = u_raster.lines_sent;
@@ -687,7 +715,7 @@ module sezana_tb;
         wait (u_raster.sending);
         repeat (20) @(posedge VCLK);
         u_spi.write(COMMIT, 8'h01);
-        $display("%0.3f ns: soft reset in line %0d", $realtime, u_raster.lines_sent - lines_before);
+        note($sformatf("soft reset in line %0d", u_raster.lines_sent - lines_before));
         fork
           u_spi.write(SOFT_RESET, 8'ha5);
           begin
@@ -719,10 +747,11 @@ module sezana_tb;
     int tables;
     int lines_before;
     real since;
+    real slow;
     load_case("edges", edges);
     load_case("tables", tables);
 
-    // PCLK 1% fast: a line of 224 words ends about 2 words short, which start level 8 covers
+    // PCLK 1% fast: each line ends about 2 words short, which start level 8 covers and level 4 does not
     start_clocks(VCLK_NS / 1.01);
     reset_chip();
     program_case(edges);
@@ -730,15 +759,18 @@ module sezana_tb;
     finish_pages();
     u_spi.expect_register(INT_STATUS, 8'h00, OVERFLOW | UNDERFLOW, "INT_STATUS with PCLK 1% fast");
 
-    // PCLK 30% slow: the dispatcher follows PCLK and the input FIFO fills to about 53 of its 64 words
-    u_pclk.set_period(VCLK_NS / 0.70);
+    // Slow PCLK until the dispatcher follows it and the input FIFO fills to about 56 of its 64 words,
+    // which takes PCLK at 0.66 of VCLK for REACH 48 and at 0.70 for REACH 24
+    slow = 0.66 + (48 - case_reach[edges]) / 600.0;
+    note($sformatf("PCLK at %0.3f of VCLK", slow));
+    u_pclk.set_period(VCLK_NS / slow);
     write_register(COMMIT, 8'h01);
     run_page(edges, -1, -1, NOTHING, 8'h00);
     finish_pages();
-    u_spi.expect_register(INT_STATUS, 8'h00, OVERFLOW | UNDERFLOW, "INT_STATUS with PCLK 30% slow");
+    u_spi.expect_register(INT_STATUS, 8'h00, OVERFLOW | UNDERFLOW, "INT_STATUS with PCLK slow");
 
     // PCLK 30% fast runs the output FIFO empty inside lines
-    $display("%0.3f ns: underflow", $realtime);
+    note("underflow");
     u_pclk.set_period(VCLK_NS / 1.3);
     program_case(tables);
     write_register(INT_MASK, UNDERFLOW);
@@ -750,7 +782,7 @@ module sezana_tb;
     clear_interrupts(UNDERFLOW | PAGE_START | PAGE_DONE, UNDERFLOW);
 
     // A stopped PCLK fills both FIFOs until the input FIFO overflows
-    $display("%0.3f ns: overflow", $realtime);
+    note("overflow");
     u_pclk.set_period(PCLK_NS);
     program_case(edges);
     write_register(INT_MASK, OVERFLOW);
@@ -764,18 +796,18 @@ module sezana_tb;
         wait (u_raster.sending);
         u_receiver.ignore();
         u_pclk.stop();
-        $display("%0.3f ns: PCLK stops in line 6", $realtime);
+        note("PCLK stops in line 6");
         since = $realtime;
         while (IRQ !== 1'b1 && $realtime - since < 30000.0) #(20.0);
         if (IRQ !== 1'b1) complain("IRQ does not rise on an input overflow");
-        $display("%0.3f ns: IRQ rises %0.1f ns after PCLK stops", $realtime, $realtime - since);
+        note($sformatf("IRQ rises %0.1f ns after PCLK stops", $realtime - since));
         u_spi.expect_register(INT_STATUS, OVERFLOW, OVERFLOW, "INT_STATUS after an overflow");
 
         // Recover through a soft reset and end the page
         u_raster.stop_page = 1'b1;
         u_raster.hold = 1'b1;
         wait (!u_raster.sending);
-        $display("%0.3f ns: soft reset, then PCLK runs again", $realtime);
+        note("soft reset, then PCLK runs again");
         u_spi.write(SOFT_RESET, 8'ha5);
         reset_taking_effect(1000.0);
         u_pclk.start(PCLK_NS, 1.0);
@@ -803,7 +835,7 @@ module sezana_tb;
     write_register(INT_MASK, 8'h21);
     program_case(tables);
 
-    $display("%0.3f ns: test mode", $realtime);
+    note("test mode");
     u_receiver.ignore();
     u_clk.set_period(SHIFT_CLK_NS);
     @(negedge CLK);
@@ -832,7 +864,7 @@ module sezana_tb;
     #(PCLK_NS + 1.0);
     u_receiver.settle();
     wait_lreq(3000.0, "after test mode");
-    $display("%0.3f ns: LREQ rises %0.1f ns after test mode", $realtime, $realtime - exit_ns);
+    note($sformatf("LREQ rises %0.1f ns after test mode", $realtime - exit_ns));
     expect_reset_values("register after test mode");
     program_case(tables);
     run_page(tables, -1, -1, NOTHING, 8'h00);
@@ -841,6 +873,9 @@ module sezana_tb;
   endtask
 
   initial begin
+    // Assert RST_N by an edge, so that reset acts on a random start too
+    #(0.5);
+    RST_N = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("period_ns=%f", clk_ns)) begin
       if (clk_ns < 1.0 || clk_ns > 100.0) begin

@@ -25,12 +25,9 @@ module sezana_tb_raster (
   int  hold_line = -1;
   bit  stop_page = 1'b0;
   bit  disturbed = 1'b0;
-  bit  after_reset = 1'b1;
   int  rises_since_line = 0;
   bit  sending = 1'b0;
   int  lines_sent = 0;
-  int  page_lines_done = 0;
-  int  pages_sent = 0;
   real line_first_ns = 0.0;
   real line_last_ns = 0.0;
   real page_first_ns = 0.0;
@@ -52,8 +49,8 @@ module sezana_tb_raster (
   // Forget the permits of a chip that is being reset
   task automatic note_reset();
     disturbed = 1'b1;
-    after_reset = 1'b1;
     permit = 1'b0;
+    rises_since_line = 0;
   endtask
 
   task automatic complain(input string text);
@@ -95,16 +92,15 @@ module sezana_tb_raster (
     holding = 1'b0;
     permit = 1'b0;
 
-    // Each rising edge of LREQ permits exactly one line
-    if (!after_reset && rises_since_line != 1)
-      complain($sformatf("LREQ rose %0d times between two lines", rises_since_line));
-    after_reset = 1'b0;
+    // Each rising edge of LREQ permits exactly one line, and a line ignored by the chip takes no permit
+    if (rises_since_line != 1)
+      complain($sformatf("LREQ rose %0d times before line %0d, expected once", rises_since_line, lines_sent));
     rises_since_line = 0;
   endtask
 
   // Drive one line of width pixels, sampled by the chip on the rising VCLK edges that follow
   task automatic drive_line(input int address, input int width, input bit noise,
-                            input bit psync_level, input bit psync_after, input bit check_lreq);
+                            input bit psync_level, input bit psync_after);
     sending = 1'b1;
     disturbed = 1'b0;
     #(DRIVE_NS);
@@ -118,7 +114,7 @@ module sezana_tb_raster (
         line_last_ns = $realtime;
 
         // LREQ falls once the chip takes the line and stays low until its flush
-        if (check_lreq && !disturbed && width > 24 && lreq)
+        if (!disturbed && width > 24 && lreq)
           complain($sformatf("LREQ is still high at the end of line %0d", lines_sent));
       end
       #(DRIVE_NS);
@@ -134,7 +130,7 @@ module sezana_tb_raster (
   task automatic send_line(input int address, input int width, input bit noise,
                            input bit psync_level, input bit psync_after);
     wait_permit();
-    drive_line(address, width, noise, psync_level, psync_after, 1'b1);
+    drive_line(address, width, noise, psync_level, psync_after);
   endtask
 
   // Send a line at once, without a permit, as a controller that ignores LREQ would
@@ -154,27 +150,19 @@ module sezana_tb_raster (
 
   // Send a page of height lines and the four closing lines, whose pixels are noise
   task automatic send_page(input int address, input int height, input int width);
-    page_lines_done = 0;
     for (int line = 0; line < height + 4; line++) begin
       if (line == hold_line) hold = 1'b1;
-      if (line < height && stop_page) begin
-        psync = 1'b0;
-        line = height - 1;
-        continue;
-      end
-      if (line < height) begin
-        send_line(address + line * width, width, 1'b0, 1'b1, line < height - 1 && !stop_page);
+      if (line < height && !stop_page) begin
+        send_line(address + line * width, width, 1'b0, 1'b1, line < height - 1);
         if (line == 0) page_first_ns = line_first_ns;
         if (line == height - 1) page_last_ns = line_last_ns;
       end
-      else begin
+      else if (line >= height) begin
         send_line(0, width, 1'b1, 1'b0, 1'b0);
       end
-      page_lines_done++;
     end
     hold_line = -1;
     stop_page = 1'b0;
-    pages_sent++;
   endtask
 
 endmodule

@@ -16,10 +16,13 @@ module sezana_tb_spi (
   int frames = 0;
   bit busy = 1'b0;
 
+  // Raise CS_N by an edge, so that the frame logic is cleared on a random start too
   initial begin
     spi_sck = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = 1'b0;
     spi_mosi = 1'b0;
+    #(0.25);
+    spi_cs_n = 1'b1;
   end
 
   task automatic complain(input string text);
