@@ -34,24 +34,25 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - serious
      - The gate covers the window and line store only. The later stages run ungated with a valid bit.
      - the top's latency assertion in every plane, in every run; bench ``workload`` (bubbles from the
-       ``VCLK`` to ``CLK`` beat) and ``boundaries`` (a line followed by a long gap)
+       ``VCLK`` to ``CLK`` beat) and ``cases`` (5 us gaps after lines, with every due line checked)
    * - DR-4
      - Popping the output FIFO whenever it was not empty let it run dry inside a line when ``PCLK`` was
        faster than ``VCLK``, tearing all four colors by one pixel.
      - serious
      - A line-start bit and a start level of 8 words, then one pop per cycle. Underflow is flagged.
-     - bench ``pclk_fast`` and ``pclk_slow`` (100 ppm each way, every pixel's position checked)
+     - bench ``pclk_fast`` and ``pclk_slow`` (100 ppm each way, every pixel's position checked) and
+       ``fifo`` (``PCLK`` 1% fast, and 30% fast for the underflow event)
    * - DR-5
      - Configuration written in mid-page took effect at once, so a plane enable, a two-byte line length or
        a width table changed on different lines.
      - serious
      - Shadow registers, copied together at the next page start.
-     - bench ``config``: enables, length and tables written in mid-page
+     - bench ``config`` and ``cases``: enables, length and tables written in mid-page
    * - DR-6
      - With ``VID_PSYNC`` as a start pulse the last page's last four lines never left.
      - serious
      - ``VID_PSYNC`` and ``VID_LSYNC`` are levels, and the page end starts the closing lines.
-     - every bench run that ends a page, with all its output lines checked
+     - every bench run waits for all output lines of its last page and checks them
    * - DR-7
      - The code hold check had 0.12 ns at the slow corner with a 2 ns ``FCLK`` chain, and a 52% ``PCLK``
        duty cycle made it fail.
@@ -69,12 +70,13 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - A 16-word input FIFO overflowed during the line-end flush.
      - serious
      - 64 words, and the ``LREQ`` rule of R2-5.
-     - bench ``workload`` and ``fifo``: the overflow event stays clear
+     - bench ``workload`` and ``fifo`` (``PCLK`` at 0.66 of ``VCLK``): the overflow event stays clear
    * - DR-10
      - Leaving ``shift`` mode without a reset left scanned FIFO pointers, and the codes showed random data.
      - serious
      - Every reset synchronizer is held in reset while ``TEST_MODE`` is high.
-     - bench ``test_exit``: random scan state, then codes 0 until the first line
+     - bench ``test_mode``: 400 shift cycles of random state, then codes 0 and ``LREQ`` low until the
+       first page
    * - DR-11
      - The plane's abstract blocks Metal5, so the planned Metal5 crossing of the planes did not exist.
      - minor
@@ -103,7 +105,8 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - serious
      - Each closing line is a line period that the raster controller sends after ``VID_PSYNC`` falls, so
        the line timing paces every output line.
-     - every bench run that ends a page; bench ``boundaries`` checks the line timing of the closing lines
+     - every bench run that ends a page sends the four closing line periods, one per ``LREQ`` rise, and
+       checks the last four output lines; the exact scan position of those lines is not checked
    * - R2-3
      - A page start between two SPI frames of one configuration change applied half of it.
      - serious
@@ -115,7 +118,7 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - serious
      - The copy loads from the synchronized toggle while the register block is in reset, and the soft reset
        leaves the register block alone.
-     - bench ``test_exit`` and ``resets``
+     - bench ``test_mode`` and ``reset`` (no write is replayed after either)
    * - R2-5
      - ``LREQ`` had no rule, and lines 4 cycles apart overflowed the input FIFO within a few lines.
      - serious
@@ -126,4 +129,4 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - A reset released in mid-line took the rest of the line as the first line of a new page.
      - serious
      - After a reset, video is discarded until ``VID_PSYNC`` has been low and a line starts with it high.
-     - bench ``resets``
+     - bench ``reset`` and ``soft_reset``: the rest of the page is discarded until a new page start

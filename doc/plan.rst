@@ -105,8 +105,12 @@ next line.
    and one write (the finished group, rows shifted by one, with the new line added). Lines of 10,240
    pixels use 640 addresses. A line count that restarts at each page makes the rows above the first line
    read as white, whatever the SRAM holds. The read data go straight into flops beside the SRAM pins.
-2. **Window.** The newest column enters at column +``REACH``. The window and the line store sit behind one
-   clock gate, which is closed in every cycle without an advance and while the plane is disabled.
+2. **Window.** The newest column enters at column +``REACH``. Rows 3 to 5 span all 2 x ``REACH`` + 1
+   columns. The other six rows are read only at columns -1 to +1, so they end at column -1, because
+   flops that nothing reads would be removed by synthesis anyway. The window and the line store sit behind
+   one clock gate, which is closed in every cycle without an advance and while the plane is disabled. The
+   read-data flops have a second gate, open only on the advance after a read, so the line store never
+   relies on the SRAM output holding its value between reads.
 3. **Run measurement.** A prefix AND over each pair condition gives the run as a thermometer, and the
    first failing column gives the end type. It is not gated, and neither are the stages after it.
 4. **Interpolator.** A restoring divider over two stages gives q, then the width table gives the code.
@@ -215,10 +219,10 @@ Sizes and margins
      - Value
    * - Core cycles per line
      - ``LEN`` + ``REACH``
-     - 10,272 at 10,240 and ``REACH`` 32
+     - 10,288 at 10,240 and ``REACH`` 48
    * - Shortest line at full video rate
      - (``LEN`` + ``REACH``) / 105 MHz <= ``LEN`` / 96 MHz
-     - ``LEN`` >= 10.7 x ``REACH``, 341 pixels at 32
+     - ``LEN`` >= 10.7 x ``REACH``, 512 pixels at 48
    * - Input FIFO
      - pixels arriving during one lead-in of ``REACH`` cycles, plus synchronizer and ``LREQ`` delay
      - 0.91 x ``REACH`` + 6, 50 at 48, of 64
@@ -233,8 +237,8 @@ Sizes and margins
      - 10,240 / 16 pixels per address
      - 640 of 1,024 addresses
    * - Window
-     - 9 x (2 x ``REACH`` + 1)
-     - 585 flops at 32
+     - rows 3 to 5 over 2 x ``REACH`` + 1 columns, the other six rows over columns -1 to +``REACH``
+     - 591 flops at 48
 
 Floorplan
 ---------
@@ -284,5 +288,7 @@ at the slow corner than the rising edge that launches the codes. The output pads
 10 pF at the slow corner, and the 5% derate on both pads and the chain costs about 0.6 ns each way. A chain
 of about 1.2 ns typical (1.7 ns slow) leaves about 1.5 ns each way at the slow corner.
 
-The plan is about 31,000 cells: about 6,750 in each plane and 4,000 at the top. The window is the largest
-part of a plane.
+``REACH`` is 48, the value of the accepted range that comes nearest the planned 31,000 cells. The first
+synthesis gave 3,159 cells in a plane and 9,887 at the top, both without ABC's buffers, or 22,523 in all
+(see the run records). The plan's 6,750 cells per plane assumed a full 585-flop window and wider run
+encoders than the prefix-AND form needs.

@@ -45,8 +45,6 @@ module ret_registers (
   logic request_level;
   logic request_seen;
   logic request;
-  logic write;
-  logic read;
 
   // The synchronizer has no reset, and the copy follows it every cycle, also in reset, so that a
   // toggle left at 1 by scan or by an earlier frame is never taken as a new request.
@@ -62,17 +60,37 @@ module ret_registers (
   end
 
   assign request = (request_level != request_seen);
-  assign write = request & ~request_read;
-  assign read = request & request_read;
+
+  // Take the held request into the CLK domain before decoding it
+  logic       write;
+  logic       read;
+  logic [6:0] address;
+  logic [7:0] data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      read <= 1'b0;
+      address <= '0;
+      data <= '0;
+    end else begin
+      write <= request & ~request_read;
+      read <= request & request_read;
+      if (request) begin
+        address <= request_addr;
+        data <= request_data;
+      end
+    end
+  end
 
   // Decode the written address
   logic       table_write;
   logic [4:0] table_index;
   logic       shadow_write;
 
-  assign table_write = write & ((request_addr[6:4] == 3'd1) | (request_addr[6:4] == 3'd2));
-  assign table_index = request_addr[4:0] - 5'd16;
-  assign shadow_write = table_write | (write & ((request_addr == ADDR_CTRL) | (request_addr == ADDR_LEN_LO) | (request_addr == ADDR_LEN_HI)));
+  assign table_write = write & ((address[6:4] == 3'd1) | (address[6:4] == 3'd2));
+  assign table_index = address[4:0] - 5'd16;
+  assign shadow_write = table_write | (write & ((address == ADDR_CTRL) | (address == ADDR_LEN_LO) | (address == ADDR_LEN_HI)));
 
   // Write the shadow set
   logic [3:0] ctrl_shadow;
@@ -89,17 +107,17 @@ module ret_registers (
         table_shadow[i] <= {4'(2 * (i % 8) + 1), 4'(2 * (i % 8))};
       end
     end else begin
-      if (write & (request_addr == ADDR_CTRL)) begin
-        ctrl_shadow <= request_data[3:0];
+      if (write & (address == ADDR_CTRL)) begin
+        ctrl_shadow <= data[3:0];
       end
-      if (write & (request_addr == ADDR_LEN_LO)) begin
-        len_lo_shadow <= request_data;
+      if (write & (address == ADDR_LEN_LO)) begin
+        len_lo_shadow <= data;
       end
-      if (write & (request_addr == ADDR_LEN_HI)) begin
-        len_hi_shadow <= request_data[5:0];
+      if (write & (address == ADDR_LEN_HI)) begin
+        len_hi_shadow <= data[5:0];
       end
       if (table_write) begin
-        table_shadow[table_index] <= request_data;
+        table_shadow[table_index] <= data;
       end
     end
   end
@@ -152,8 +170,8 @@ module ret_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit <= 1'b0;
-    end else if (write & (request_addr == ADDR_COMMIT)) begin
-      commit <= request_data[0];
+    end else if (write & (address == ADDR_COMMIT)) begin
+      commit <= data[0];
     end else if (shadow_write | page_apply) begin
       commit <= 1'b0;
     end
@@ -198,7 +216,7 @@ module ret_registers (
     underflow_level != underflow_seen,
     overflow_level != overflow_seen
   };
-  assign clear = (write & (request_addr == ADDR_INT_STATUS)) ? request_data[5:0] : 6'd0;
+  assign clear = (write & (address == ADDR_INT_STATUS)) ? data[5:0] : 6'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,8 +225,8 @@ module ret_registers (
       irq <= 1'b0;
     end else begin
       int_status <= (int_status & ~clear) | events;
-      if (write & (request_addr == ADDR_INT_MASK)) begin
-        int_mask <= request_data[5:0];
+      if (write & (address == ADDR_INT_MASK)) begin
+        int_mask <= data[5:0];
       end
       irq <= |(int_status & int_mask);
     end
@@ -231,7 +249,7 @@ module ret_registers (
     if (!rst_n) begin
       soft_count <= '0;
       soft_reset <= 1'b0;
-    end else if (write & (request_addr == ADDR_SOFT_RESET) & (request_data == SOFT_RESET_KEY)) begin
+    end else if (write & (address == ADDR_SOFT_RESET) & (data == SOFT_RESET_KEY)) begin
       soft_count <= 2'd3;
       soft_reset <= 1'b1;
     end else begin
@@ -247,7 +265,7 @@ module ret_registers (
 
   always_comb begin
     selected = 8'h00;
-    case (request_addr)
+    case (address)
       ADDR_ID:         selected = CHIP_ID;
       ADDR_CTRL:       selected = {4'h0, ctrl_shadow};
       ADDR_LEN_LO:     selected = len_lo_shadow;
@@ -257,7 +275,7 @@ module ret_registers (
       ADDR_INT_MASK:   selected = {2'b00, int_mask};
       ADDR_COMMIT:     selected = {7'h00, commit};
       default: begin
-        if ((request_addr[6:4] == 3'd1) | (request_addr[6:4] == 3'd2)) begin
+        if ((address[6:4] == 3'd1) | (address[6:4] == 3'd2)) begin
           selected = table_shadow[table_index];
         end
       end
