@@ -24,6 +24,8 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.02 [all_outputs]
 
 # Port budgets, split evenly with the top against the mean clock arrival
+# cfg_enable and cfg_table change only at a page start, when no pixel is in flight, but they are timed
+# like in_* all the same, so that nothing rests on that.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival CLK]
 set inputs [get_ports {rst_n in_* cfg_* scan_in}]

@@ -16,16 +16,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 9524
 # Views and corners
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB_DIR)/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
+# Rows stop one row short of the top and bottom edges, so that no rail or strap end crosses the outline.
 export DIE_AREA = 0 0 800 1013.04
-export CORE_AREA = 0 0 800 1013.04
+export CORE_AREA = 0 3.78 800 1009.26
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/plane/pins.tcl
@@ -40,6 +41,9 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/common/fastroute.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/plane/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

@@ -1,7 +1,7 @@
 # Line store macros
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
+set core [$block getCoreArea]
 
 # Find the two SRAMs by their master type
 set srams {}
@@ -15,12 +15,13 @@ if {[llength $srams] != 2} {
 }
 set srams [lsort -dictionary -index 0 $srams]
 
-# Place one along each long edge, pins facing the logic band between them
+# Place one along each long edge of the core, pins facing the logic band between them
 set lower [lindex $srams 0 1]
 set upper [lindex $srams 1 1]
 set width [ord::dbu_to_microns [[$lower getMaster] getWidth]]
 set height [ord::dbu_to_microns [[$lower getMaster] getHeight]]
-set x [expr {([ord::dbu_to_microns [$die dx]] - $width) / 2.0}]
-set top [expr {[ord::dbu_to_microns [$die dy]] - $height}]
-place_macro -macro_name [$lower getName] -location [list $x 0.0] -orientation MX
+set x [expr {[ord::dbu_to_microns [$core xMin]] + ([ord::dbu_to_microns [$core dx]] - $width) / 2.0}]
+set bottom [ord::dbu_to_microns [$core yMin]]
+set top [expr {[ord::dbu_to_microns [$core yMax]] - $height}]
+place_macro -macro_name [$lower getName] -location [list $x $bottom] -orientation MX
 place_macro -macro_name [$upper getName] -location [list $x $top] -orientation R0

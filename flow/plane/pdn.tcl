@@ -17,9 +17,7 @@ add_pdn_stripe -grid plane -layer TopMetal1 -width 4.0 -spacing 42.0 -pitch 92.0
 add_pdn_connect -grid plane -layers {Metal1 TopMetal1}
 
 # Metal5 straps across the SRAMs' upright Metal4 supply pins
-define_pdn_grid -macro -name line_store -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -grid_over_boundary -voltage_domains CORE
+define_pdn_grid -macro -name line_store -cells RM_IHPSG13_1P_1024x64_c2_bm_bist -grid_over_pg_pins -voltage_domains CORE
 add_pdn_stripe -grid line_store -layer Metal5 -width 3.0 -spacing 7.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid line_store -layers {Metal4 Metal5}
 add_pdn_connect -grid line_store -layers {Metal5 TopMetal1}
-
-pdngen
