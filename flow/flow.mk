@@ -17,11 +17,11 @@ PLANE_RTL ?= $(call design_files,plane)
 CHIP_RTL ?= $(call design_files,chip)
 export PLANE_RTL CHIP_RTL
 
-# Start again from synthesis when the list of sources or the constraints change, which the stages' own
+# Start again from synthesis when the sources or the constraints change in content, which the stages' own
 # dependencies don't show: the constraints enter at synthesis and each stage passes on its own copy.
 define source_stamp
 	mkdir -p $(@D)
-	{ echo $(2); cat $(3) | md5sum; } | cmp -s - $@ || { $(1) clean_synth; { echo $(2); cat $(3) | md5sum; } > $@; }
+	{ echo $(2); cat $(2) $(3) | md5sum; } | cmp -s - $@ || { $(1) clean_synth; { echo $(2); cat $(2) $(3) | md5sum; } > $@; }
 endef
 
 # Check a placed level in each mode: constraints, placement and supplies
@@ -58,7 +58,7 @@ PLANE_RESULTS = $(FLOW_WORK)/plane/results/ihp-sg13g2/plane/base
 PLANE_LOGS = $(FLOW_WORK)/plane/logs/ihp-sg13g2/plane/base
 PLANE_PLACED = $(PLANE_RESULTS)/3_place.odb
 
-.PHONY: plane-synth plane-floorplan plane-place plane-cts
+.PHONY: plane-synth plane-floorplan plane-place plane-cts plane-route plane-final
 
 $(FLOW_WORK)/plane/sources: FORCE
 	$(call source_stamp,$(PLANE_FLOW),$(PLANE_RTL),$(PROJECT_ROOT)/flow/plane/plane.sdc $(PROJECT_ROOT)/constraints/plane_func.sdc)
@@ -74,6 +74,12 @@ plane-place: $(SRAM_LIBS) $(FLOW_WORK)/plane/sources
 
 plane-cts: $(SRAM_LIBS) $(FLOW_WORK)/plane/sources
 	$(PLANE_FLOW) cts
+
+plane-route: $(SRAM_LIBS) $(FLOW_WORK)/plane/sources
+	$(PLANE_FLOW) route
+
+plane-final: $(SRAM_LIBS) $(FLOW_WORK)/plane/sources
+	$(PLANE_FLOW) finish
 
 # Plane views for the chip, from the placed plane until a routed one exists, one corner a session
 PLANE_VIEWS = $(FLOW_WORK)/plane/views
@@ -105,7 +111,7 @@ CHIP_RESULTS = $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/base
 CHIP_LOGS = $(FLOW_WORK)/chip/logs/ihp-sg13g2/chip/base
 CHIP_PLACED = $(CHIP_RESULTS)/3_place.odb
 
-.PHONY: chip-synth chip-floorplan chip-place chip-cts
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-route chip-final
 
 $(FLOW_WORK)/chip/sources: FORCE
 	$(call source_stamp,$(CHIP_FLOW),$(CHIP_RTL),$(PROJECT_ROOT)/flow/chip/chip.sdc $(PROJECT_ROOT)/constraints/chip_func.sdc)
@@ -121,6 +127,12 @@ chip-place: $(SRAM_LIBS) plane-views $(FLOW_WORK)/chip/sources
 
 chip-cts: $(SRAM_LIBS) plane-views $(FLOW_WORK)/chip/sources
 	$(CHIP_FLOW) cts
+
+chip-route: $(SRAM_LIBS) plane-views $(FLOW_WORK)/chip/sources
+	$(CHIP_FLOW) route
+
+chip-final: $(SRAM_LIBS) plane-views $(FLOW_WORK)/chip/sources
+	$(CHIP_FLOW) finish
 
 # Checks of the placed levels
 .PHONY: ci-flow floorplan-check early chip-check chip-floorplan-check

@@ -260,6 +260,25 @@ module ret_registers (
     end
   end
 
+  // Read a table byte in two registered steps, since the shadows lie beside the four planes
+  logic [3:0][7:0] plane_byte;
+  logic [7:0]      table_byte;
+  logic [1:0]      read_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_byte <= '0;
+      table_byte <= '0;
+      read_delay <= '0;
+    end else begin
+      for (int plane = 0; plane < 4; plane++) begin
+        plane_byte[plane] <= table_shadow[{2'(plane), table_index[2:0]}];
+      end
+      table_byte <= plane_byte[table_index[4:3]];
+      read_delay <= {read_delay[0], read};
+    end
+  end
+
   // Load the read data for the SPI port
   logic [7:0] selected;
 
@@ -276,7 +295,7 @@ module ret_registers (
       ADDR_COMMIT:     selected = {7'h00, commit};
       default: begin
         if ((address[6:4] == 3'd1) | (address[6:4] == 3'd2)) begin
-          selected = table_shadow[table_index];
+          selected = table_byte;
         end
       end
     endcase
@@ -285,7 +304,7 @@ module ret_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read) begin
+    end else if (read_delay[1]) begin
       read_data <= selected;
     end
   end

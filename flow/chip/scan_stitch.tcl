@@ -142,7 +142,7 @@ foreach bterm [$block getBTerms] {
   }
   if {![llength $others]} continue
   set name [$pad getName]_scan
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   [$buffer findITerm A] connect $register_net
   [$buffer findITerm X] connect $net
