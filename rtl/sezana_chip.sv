@@ -371,9 +371,10 @@ module sezana_chip (
   );
 
   // Each enabled plane must deliver its center's code exactly when the dispatcher's delayed strobe
-  // says, so that the FIFO write lands 7 cycles after the center in every color.
+  // says, so that the FIFO write lands 7 cycles after the center in every color. Scan shift moves
+  // every flop, so the check holds in functional mode only.
   always @(posedge clk) begin
-    if (rst_n_pad && rst_core_n) begin
+    if (rst_n_pad && rst_core_n && !test_mode) begin
       assert (!enable[0] || plane_done_c == late_valid) else $error("plane C output is out of step with the dispatcher");
       assert (!enable[1] || plane_done_m == late_valid) else $error("plane M output is out of step with the dispatcher");
       assert (!enable[2] || plane_done_y == late_valid) else $error("plane Y output is out of step with the dispatcher");

@@ -74,3 +74,45 @@ hold = { SCAN_EN = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; functional mode holds SCAN_EN low"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_code_read.line_active", "u_code_read.rd_gray", "u_code_read.underflow_toggle", "u_code_write.wr_bin[5]", "u_code_write.wr_gray", "u_spi.request_toggle", "u_video_fifo.overflow_toggle", "u_video_fifo.rd_bin[6]", "u_video_fifo.rd_gray", "u_video_fifo.wr_gray"]
+reason = "Gray pointers of both FIFOs (whose top bit synthesis shares with the binary count), event toggles, the SPI request toggle and the output line flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+to = ["u_spi.*"]
+reason = "the SPI port has no release synchronizer, because SCK runs only inside a frame: RST_N must be released while SCK is low, and the bench starts a frame in the first cycle after RST_N rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["RST_N", "u_registers.soft_reset", "u_reset_core.second_stage", "u_reset_pclk.second_stage", "u_reset_vclk.second_stage"]
+modes = ["func"]
+reason = "RST_N and the soft reset are asserted asynchronously and released through each domain's reset synchronizer; one domain's reset state reaches another only through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_video_fifo.u_store.words"]
+to = ["u_video_fifo.head_word"]
+reason = "input FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_port_north.u_store.words", "u_port_east.u_store.words", "u_code_read.u_store.words"]
+to = ["u_port_north.code_high", "u_port_north.code_low", "u_port_east.code_high", "u_port_east.code_low", "u_code_read.line_active", "u_code_read.rd_bin", "u_code_read.send"]
+reason = "output FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.request_read", "u_spi.request_addr", "u_spi.request_data"]
+to = ["u_registers.read", "u_registers.write", "u_registers.address", "u_registers.data"]
+reason = "the held SPI request, taken in the cycle after its synchronized toggle changes; it is held until the next frame's edge 8"
+
+[[crossing]]
+scheme = "other"
+from = ["u_registers.read_data"]
+to = ["u_spi.transmit"]
+reason = "read data, loaded in CLK about 60 ns after edge 8 and stable from then until SCK edge 16 samples it, 350 ns later at 20 MHz; the bench checks every read"

@@ -35,18 +35,23 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 # Port budgets: the top registers every plane input and output, and the rest of the cycle crosses
 # the die's channels, so each side of the boundary gets half the period
 [[timing.port]]
-name = ["in_*", "cfg_*", "rst_n"]
+name = ["in_*", "cfg_*", "rst_n", "scan_in"]
 modes = ["func"]
 input_ns = [0.2, 4.762]
 against = "mean"
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "out_*"
+name = ["out_*", "scan_out"]
 modes = ["func"]
 output_ns = [-0.2, 4.762]
 against = "mean"
 load_ff = 20.0
+
+# The top's clock tree drives the clock pin
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
 
 # In shift the scan chain's ports and the held functional inputs see the 40 ns scan clock
 [[timing.port]]

@@ -45,13 +45,17 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/plane/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/global_connect.tcl
 
+# Repair slews to 90% of their limits, since the SRAM address pins ended 2.5% over theirs
+export SLEW_MARGIN = 10
+
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/flow/plane/plane.sdc
-export HOLD_SLACK_MARGIN = 0.05
+# Signoff's fast corner read 12 ps less hold than the flow's two-corner session
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Routing

@@ -23,5 +23,12 @@ if {$tied ne "NULL" && [llength [$tied getITerms]] == 0 && [llength [$tied getBT
   odb::dbNet_destroy $tied
 }
 
+# Buffer the chain's ports, since the flow buffered the other ports before the chain existed
+set chain_end [[[$block findBTerm scan_out] getNet] getName]
+estimate_parasitics -placement
+insert_buffer -buffer_cell sg13g2_buf_4 -net scan_in -buffer_name scan_in_buffer -net_name scan_in_buffered
+insert_buffer -buffer_cell sg13g2_buf_4 -net $chain_end -load_pins [get_ports scan_out] \
+  -buffer_name scan_out_buffer -net_name scan_out_buffered
+
 # Connect the supplies of the port buffers and scan cells added in this step
 global_connect
