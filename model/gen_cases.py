@@ -188,6 +188,17 @@ def cut_case(width):
     return case(canvas.lines, 128)
 
 
+# Random lines of 8 pixels under LEN 64, for the overflow by lines sent without LREQ
+def narrow_case():
+    canvas = Canvas(16, 8)
+    generator = random.Random(64)
+    for y in range(16):
+        for x in range(8):
+            canvas.lines[y][x] = generator.randrange(16)
+        canvas.lines[y][0] |= 1 << K
+    return case(canvas.lines, 64)
+
+
 # Text-like slice of a line of type, for the throughput run
 def workload_case():
     width = 10240
@@ -256,6 +267,7 @@ CASES = {
     "tables": tables_case,
     "short_line": lambda: cut_case(100),
     "long_line": lambda: cut_case(160),
+    "narrow": narrow_case,
     "workload": workload_case,
 }
 

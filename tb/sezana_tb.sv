@@ -12,6 +12,7 @@ module sezana_tb;
   localparam real GAP_NS = 5000.0;
   localparam int  ERROR_LIMIT = 40;
   localparam int  CASES = 8;
+  localparam int  FIFO_WORDS = 64;
 
   // Register map
   localparam logic [6:0] ID = 7'h00;
@@ -524,6 +525,10 @@ module sezana_tb;
   task automatic test_spi();
     logic [7:0] value;
     int falls;
+    real frame_ns;
+    real fall_ns;
+    real edge_8_ns;
+    real edge_16_ns;
     logic [6:0] unmapped [5];
     start_clocks(PCLK_NS);
 
@@ -557,6 +562,31 @@ module sezana_tb;
     u_spi.write(STATUS, 8'hff);
     u_spi.expect_register(STATUS, 8'h02, 8'h0f, "STATUS after a write");
     u_spi.expect_register(INT_STATUS, 8'h00, 8'hff, "INT_STATUS after writes elsewhere");
+
+    // Read STATUS while LREQ falls between edges 8 and 16
+    // A read returns the register as it was shortly after edge 8, so LREQ must still read as 1. A line
+    // without PSYNC is started 125 ns after edge 8, and LREQ falls as its first word is popped.
+    note("read of STATUS while LREQ falls");
+    edge_8_ns = 15 * u_spi.HALF_NS;
+    edge_16_ns = 31 * u_spi.HALF_NS;
+    u_raster.hold = 1'b1;
+    frame_ns = $realtime;
+    fork
+      u_raster.send_line(0, 64, 1'b1, 1'b0, 1'b0);
+      u_spi.read(STATUS, value);
+      begin
+        #(edge_8_ns + 125.0);
+        u_raster.hold = 1'b0;
+        wait (LREQ === 1'b0);
+        fall_ns = $realtime - frame_ns;
+      end
+    join
+    note($sformatf("LREQ falls %0.1f ns after edge 8, and the read returns 0x%02h", fall_ns - edge_8_ns, value));
+    if (fall_ns < edge_8_ns + 100.0 || fall_ns > edge_16_ns - 50.0)
+      complain($sformatf("LREQ falls %0.1f ns after edge 8, outside this check's window", fall_ns - edge_8_ns));
+    if (value[3:0] !== 4'h2)
+      complain($sformatf("STATUS reads 0x%02h while LREQ falls after edge 8, expected 0x02", value));
+    wait_lreq(3000.0, "after a line without PSYNC");
 
     // Frames back to back, each read right after its write
     note("frames back to back");
@@ -739,17 +769,49 @@ module sezana_tb;
     run_page(tables, 3, -1, NOTHING, 8'h00);
     finish_pages();
     clear_interrupts(PAGE_START | PAGE_DONE, PAGE_DONE);
+
+    // Soft reset in the first line of a page
+    // The reset lands about 30 pixels into the line, while the page's first word is still in the input
+    // FIFO storage. Words written before a soft reset are lost, so nothing may start before the next page.
+    note($sformatf("page %0d: case %s, cut by a soft reset in its first line", page_count, case_name[tables]));
+    page_count++;
+    u_raster.hold_line = 0;
+    fork
+      u_raster.send_page(case_pixels[tables], case_height[tables], case_width[tables]);
+      begin
+        wait (u_raster.holding);
+        fork
+          u_spi.write(SOFT_RESET, 8'ha5);
+          begin
+            #(450.0);
+            u_raster.hold = 1'b0;
+          end
+        join
+        note($sformatf("soft reset %0.0f pixels into line 0", ($realtime - u_raster.line_first_ns) / VCLK_NS));
+        reset_taking_effect(1000.0);
+        u_raster.stop_page = 1'b1;
+        wait_lreq(3000.0, "after a soft reset in the first line of a page");
+      end
+    join
+    run_page(tables, -1, -1, NOTHING, 8'h00);
+    finish_pages();
+    u_spi.expect_register(INT_STATUS, PAGE_START | PAGE_DONE, 8'h3f, "INT_STATUS after a cut first line");
   endtask
 
   // Output FIFO start level, input FIFO near full, underflow and overflow events
   task automatic test_fifo();
     int edges;
     int tables;
+    int narrow;
+    int whole_lines;
+    int exact_lines;
     int lines_before;
+    int gaps_before;
     real since;
     real slow;
     load_case("edges", edges);
     load_case("tables", tables);
+    load_case("narrow", narrow);
 
     // PCLK 1% fast: each line ends about 2 words short, which start level 8 covers and level 4 does not
     start_clocks(VCLK_NS / 1.01);
@@ -769,15 +831,20 @@ module sezana_tb;
     finish_pages();
     u_spi.expect_register(INT_STATUS, 8'h00, OVERFLOW | UNDERFLOW, "INT_STATUS with PCLK slow");
 
-    // PCLK 30% fast runs the output FIFO empty inside lines
+    // Underflow with PCLK at twice VCLK
+    // The FIFO then stays empty for longer than its synchronizer delay, so a wrong fill level pops a word
+    // too early. The lines carry words of code 0 but lose and repeat no word.
     note("underflow");
-    u_pclk.set_period(VCLK_NS / 1.3);
-    program_case(tables);
+    u_pclk.set_period(VCLK_NS / 2.0);
     write_register(INT_MASK, UNDERFLOW);
-    u_receiver.ignore();
-    u_raster.send_page(case_pixels[tables], case_height[tables], case_width[tables]);
-    #(GAP_NS);
-    u_receiver.settle();
+    gaps_before = u_receiver.gaps;
+    u_receiver.check_gaps();
+    run_page(edges, -1, -1, NOTHING, 8'h00);
+    finish_pages();
+    u_receiver.check();
+    note($sformatf("%0d underflow gaps in the page", u_receiver.gaps - gaps_before));
+    if (u_receiver.gaps - gaps_before < case_height[edges])
+      complain("the output FIFO does not run empty in every line with PCLK at twice VCLK");
     if (IRQ !== 1'b1) complain("IRQ does not rise on an output underflow");
     clear_interrupts(UNDERFLOW | PAGE_START | PAGE_DONE, UNDERFLOW);
 
@@ -823,15 +890,103 @@ module sezana_tb;
     run_page(tables, -1, -1, NOTHING, 8'h00);
     finish_pages();
     u_spi.expect_register(INT_STATUS, PAGE_START | PAGE_DONE, 8'h3f, "INT_STATUS after recovery");
+
+    // Overflow by lines sent without LREQ
+    // Writes into a full FIFO are dropped. The first line leaves the FIFO before it fills and the next
+    // FIFO_WORDS / (width + 1) lines fit, so every output line whose window ends above the first line
+    // that may lose words must be exact.
+    note("overflow by lines sent without LREQ");
+    u_spi.write(INT_STATUS, 8'h3f);
+    write_register(INT_MASK, OVERFLOW);
+    program_case(narrow);
+    whole_lines = 1 + FIFO_WORDS / (case_width[narrow] + 1);
+    exact_lines = whole_lines - 4;
+    lines_before = u_receiver.lines_done;
+    u_receiver.expect_page(case_codes[narrow], exact_lines, case_length[narrow], page_count);
+    page_count++;
+    u_raster.send_burst(case_pixels[narrow], case_height[narrow], case_width[narrow]);
+    u_receiver.wait_lines(lines_before + exact_lines, 30000.0, "lines queued before an overflow");
+    u_receiver.ignore();
+    note($sformatf("%0d lines of %0d pixels sent, the first %0d output lines checked", case_height[narrow],
+                   case_width[narrow], exact_lines));
+    if (IRQ !== 1'b1) complain("IRQ does not rise on an input overflow from lines sent without LREQ");
+    u_spi.expect_register(INT_STATUS, OVERFLOW | SHORT_LINE | PAGE_START, OVERFLOW | SHORT_LINE | PAGE_START,
+                          "INT_STATUS after lines sent without LREQ");
+
+    // Recover through a soft reset
+    u_spi.write(SOFT_RESET, 8'ha5);
+    reset_taking_effect(1000.0);
+    #(1000.0);
+    wait_lreq(3000.0, "after a soft reset");
+    u_spi.write(INT_STATUS, 8'h3f);
+    write_register(INT_MASK, 8'h00);
+    program_case(edges);
+    run_page(edges, -1, -1, NOTHING, 8'h00);
+    finish_pages();
+    u_spi.expect_register(INT_STATUS, PAGE_START | PAGE_DONE, 8'h3f, "INT_STATUS after recovery");
   endtask
 
-  // Scan shift with noise on every input, then functional mode through a clean reset
+  // RST_N in test mode with the clocks stopped, scan shift with noise, and each exit through a clean reset
   task automatic test_test_mode();
     int tables;
+    int edges;
+    int lines_before;
     real exit_ns;
     load_case("tables", tables);
+    load_case("edges", edges);
     start_clocks(PCLK_NS);
     reset_chip();
+
+    // Reset in test mode with every clock stopped
+    // RST_N acts directly in test mode, as a scan tester applies it, so the registers must clear without a
+    // clock edge, and the exit from test mode must reset every domain again.
+    program_case(edges);
+    note($sformatf("page %0d: case %s, stopped in line 5", page_count, case_name[edges]));
+    u_receiver.expect_page(case_codes[edges], case_height[edges], case_length[edges], page_count);
+    page_count++;
+    lines_before = u_raster.lines_sent;
+    fork
+      u_raster.send_page(case_pixels[edges], case_height[edges], case_width[edges]);
+      begin
+        // Stop the clocks in the flush of line 5, while every plane stage holds an advance
+        wait (u_raster.lines_sent == lines_before + 6);
+        #(150.0);
+        u_receiver.cut();
+        u_clk.stop();
+        u_vclk.stop();
+        u_pclk.stop();
+        #(2.0 * VCLK_NS);
+        u_receiver.ignore();
+
+        // Pulse RST_N in test mode
+        TEST_MODE = 1'b1;
+        #(20.0);
+        RST_N = 1'b0;
+        #(50.0);
+        RST_N = 1'b1;
+        #(20.0);
+
+        // Run the shift clock alone, with no scan data
+        note("RST_N in test mode with the clocks stopped, then the shift clock alone");
+        u_clk.start(SHIFT_CLK_NS, 0.0);
+        repeat (40) @(posedge CLK);
+        u_clk.stop();
+        #(SHIFT_CLK_NS);
+
+        // Leave test mode through a clean reset
+        TEST_MODE = 1'b0;
+        #(5.0);
+        if (LREQ !== 1'b0) complain("LREQ is high as test mode ends");
+        reset_taking_effect(PCLK_NS + 1.0);
+        reset_shadow();
+        u_raster.stop_page = 1'b1;
+        start_clocks(PCLK_NS);
+        wait_lreq(3000.0, "after a reset in test mode");
+      end
+    join
+    u_spi.expect_register(INT_STATUS, 8'h00, 8'hff, "INT_STATUS after a reset in test mode");
+    u_spi.expect_register(LEN_HI, 8'h28, 8'hff, "LEN_HI after a reset in test mode");
+
     write_register(INT_MASK, 8'h21);
     program_case(tables);
 

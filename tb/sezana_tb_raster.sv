@@ -148,6 +148,15 @@ module sezana_tb_raster (
     sending = 1'b0;
   endtask
 
+  // Send lines back to back after one permit, as a controller that ignores LREQ would, and end the page
+  task automatic send_burst(input int address, input int count, input int width);
+    wait_permit();
+    for (int line = 0; line < count; line++) begin
+      if (line > 0) @(posedge vclk);
+      drive_line(address + line * width, width, 1'b0, 1'b1, line < count - 1);
+    end
+  endtask
+
   // Send a page of height lines and the four closing lines, whose pixels are noise
   task automatic send_page(input int address, input int height, input int width);
     for (int line = 0; line < height + 4; line++) begin

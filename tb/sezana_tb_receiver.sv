@@ -19,10 +19,12 @@ module sezana_tb_receiver (
   // Words that no case file has written hold phase 3 in every plane, which no pixel produces
   localparam logic [23:0] UNWRITTEN = 24'hffffff;
 
-  // Modes: ignore the pads, check strictly, or accept code 0 in place of the expected code
+  // Modes: ignore the pads, check strictly, accept code 0 in place of the expected code, or accept
+  // words of code 0 inserted inside a line, as an output underflow sends them
   localparam int IGNORE = 0;
   localparam int CHECK = 1;
   localparam int CUTTING = 2;
+  localparam int GAPS = 3;
 
   typedef struct {
     int address;
@@ -45,6 +47,7 @@ module sezana_tb_receiver (
   int    lines_dropped = 0;
   int    lines_queued = 0;
   int    words = 0;
+  int    gaps = 0;
 
   logic [11:0] east_word = 12'h000;
   logic [11:0] north_word = 12'h000;
@@ -111,6 +114,21 @@ module sezana_tb_receiver (
     armed = 1'b0;
   endtask
 
+  // Check every line, letting underflow insert words of code 0 anywhere after its first word
+  task automatic check_gaps();
+    mode = GAPS;
+  endtask
+
+  // Wait until the run has checked count lines in all
+  task automatic wait_lines(input int count, input real limit_ns, input string what);
+    real since;
+    since = $realtime;
+    while (lines_done < count && $realtime - since < limit_ns) #(20.0);
+    if (lines_done < count)
+      complain($sformatf("%s: %0d output lines checked after %0.1f us, expected %0d", what, lines_done,
+                         limit_ns / 1000.0, count));
+  endtask
+
   // Wait until every expected line has arrived
   task automatic wait_idle(input real limit_ns, input string what);
     real since;
@@ -156,7 +174,8 @@ module sezana_tb_receiver (
     if (!in_line) begin
       if (word == 24'h000000) return;
       if (pending.size() == 0) begin
-        if (mode == CHECK) complain($sformatf("code %s between lines, with no line expected", planes(word)));
+        if (mode == CHECK || mode == GAPS)
+          complain($sformatf("code %s between lines, with no line expected", planes(word)));
         return;
       end
       current = pending.pop_front();
@@ -164,6 +183,13 @@ module sezana_tb_receiver (
       position = 0;
     end
     expected = code_memory[current.address + position];
+
+    // A gap holds the line back without using an expected word. A word of code 0 where 0 is expected
+    // is taken as that word, which accepts exactly the same sequences.
+    if (mode == GAPS && word === 24'h000000 && expected !== 24'h000000) begin
+      gaps++;
+      return;
+    end
     if (word !== expected && !(mode == CUTTING && word == 24'h000000))
       complain($sformatf("page %0d line %0d column %0d: received %s, expected %s", current.page,
                          current.line, position, planes(word), planes(expected)));
