@@ -41,7 +41,7 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - serious
      - A line-start bit and a start level of 8 words, then one pop per cycle. Underflow is flagged.
      - bench ``pclk_fast`` and ``pclk_slow`` (100 ppm each way, every pixel's position checked) and
-       ``fifo`` (``PCLK`` 1% fast, and 30% fast for the underflow event)
+       ``fifo`` (``PCLK`` 1% fast, and twice ``VCLK`` for the underflow event, with every line checked)
    * - DR-5
      - Configuration written in mid-page took effect at once, so a plane enable, a two-byte line length or
        a width table changed on different lines.
@@ -70,13 +70,14 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - A 16-word input FIFO overflowed during the line-end flush.
      - serious
      - 64 words, and the ``LREQ`` rule of R2-5.
-     - bench ``workload`` and ``fifo`` (``PCLK`` at 0.66 of ``VCLK``): the overflow event stays clear
+     - bench ``workload`` and ``fifo`` (``PCLK`` at 0.66 of ``VCLK``): the overflow event stays clear;
+       ``fifo`` also overflows the FIFO on purpose and checks the lines already queued
    * - DR-10
      - Leaving ``shift`` mode without a reset left scanned FIFO pointers, and the codes showed random data.
      - serious
      - Every reset synchronizer is held in reset while ``TEST_MODE`` is high.
-     - bench ``test_mode``: 400 shift cycles of random state, then codes 0 and ``LREQ`` low until the
-       first page
+     - bench ``test_mode``: 400 shift cycles of random state, and ``RST_N`` pulsed in test mode with
+       the clocks stopped, then codes 0 and ``LREQ`` low until the first page
    * - DR-11
      - The plane's abstract blocks Metal5, so the planned Metal5 crossing of the planes did not exist.
      - minor
@@ -129,4 +130,5 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - A reset released in mid-line took the rest of the line as the first line of a new page.
      - serious
      - After a reset, video is discarded until ``VID_PSYNC`` has been low and a line starts with it high.
-     - bench ``reset`` and ``soft_reset``: the rest of the page is discarded until a new page start
+     - bench ``reset`` and ``soft_reset`` (also in a page's first line): the rest of the page is
+       discarded until a new page start

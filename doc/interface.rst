@@ -234,7 +234,7 @@ edge. Data bit 7 is launched on rising edge 16 and sampled by the host on rising
 sampled on edge 24. Outside the data byte of a read, ``SPI_MISO`` is 0. ``SPI_MOSI`` and ``SPI_CS_N`` must
 be valid 20 ns before a rising ``SPI_SCK`` edge, and ``SPI_MISO`` is valid 25 ns after it.
 
-A write takes effect about 40 ns after rising edge 16. A read captures the register about 40 ns after
+A write takes effect about 40 ns after rising edge 16. A read captures the register about 70 ns after
 rising edge 8. Frames may follow each other with ``SPI_CS_N`` high for one ``SPI_SCK`` period. A frame that
 is cut short by ``SPI_CS_N`` rising has no effect, and the next frame starts cleanly.
 
@@ -415,6 +415,10 @@ When requests meet
    * - A soft reset written during an SPI frame
      - the frame completes normally, because the SPI port is outside the video path
    * - A line that starts while ``LREQ`` is low, or a second line after one rising edge
-     - not allowed; pixels may be lost and the overflow event set
+     - not allowed; a word that meets a full input FIFO is dropped and sets the overflow event, while
+       the words already queued are kept; write the soft reset to recover
+   * - ``RST_N`` pulsed while ``CLK`` is stopped
+     - when ``CLK`` starts, the cleared SPI request may be taken once, as a write of 0 to ``ID``, which
+       has no effect
    * - A new page before the four closing lines
      - the previous page's last lines are not sent

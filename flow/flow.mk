@@ -106,7 +106,8 @@ $(PLANE_VIEWS)/ret_plane_%.lib: $(PLANE_RESULTS)/$(PLANE_VIEW_SOURCE).odb
 $(PLANE_VIEWS)/ret_plane.lef: $(PLANE_VIEWS)/ret_plane_slow.lib
 
 # Chip, with the plane as a macro
-CHIP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk WORK_HOME=$(FLOW_WORK)/chip PLANE_VIEWS=$(PLANE_VIEWS)
+CHIP_FLOW = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/chip/config.mk WORK_HOME=$(FLOW_WORK)/chip PLANE_VIEWS=$(PLANE_VIEWS) \
+  PLANE_GDS=$(PLANE_RESULTS)/6_final.gds
 CHIP_RESULTS = $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/base
 CHIP_LOGS = $(FLOW_WORK)/chip/logs/ihp-sg13g2/chip/base
 CHIP_PLACED = $(CHIP_RESULTS)/3_place.odb

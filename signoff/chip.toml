@@ -2,6 +2,9 @@
 include = "signoff/chip.limits.toml"
 design = "designs/chip.json"
 
+# The top level is large: give every tool three times its time-out
+patience = 3
+
 [vars]
 work = "build/flow"
 stage = "6_final"

@@ -18,6 +18,7 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # Views and corners: the placed plane's abstract, and the pads through FOOTPRINT_TCL
 export ADDITIONAL_LEFS = $(PLANE_VIEWS)/ret_plane.lef
+export ADDITIONAL_GDS = $(PLANE_GDS)
 export ADDITIONAL_LIBS = $(PLANE_VIEWS)/ret_plane_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(PLANE_VIEWS)/ret_plane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLANE_VIEWS)/ret_plane_fast.lib
