@@ -82,7 +82,8 @@
   "spec": "doc/interface.rst",
   "model": "model/sezana_model.py",
   "macros": [
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "ret_plane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is a flow run that decided something. Slacks are at the slow corner (hold at the worse of slow
+and fast), from the flow's own timing report with estimated parasitics unless the row says sign-off.
+Area is the die. The records below give the cause and fix of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - Setup WNS / TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - P1
+     - plane, 4ae7c48
+     - detailed placement
+     - -0.23 / -0.37
+     - -0.72 (SRAM data pins, before the tree)
+     - not routed
+     - not routed
+     - 0.810
+   * - C1
+     - chip, 4ae7c48
+     - detailed placement
+     - -1.25 / not kept (CLK); codes not judged before the tree
+     - +0.38
+     - not routed
+     - not routed
+     - 8.983
+   * - P2
+     - plane, e7edd93
+     - GDS, then ``signoff run``
+     - met; sign-off found the netlist unequal to the RTL
+     - -0.036 (sign-off, fast, an SRAM data pin)
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 0.810
+   * - C2
+     - chip, 8401c61
+     - detailed placement
+     - -3.86 / -58.0
+     - +0.38
+     - not routed
+     - not routed
+     - 8.983
+   * - P3
+     - plane, bd2d0b0
+     - GDS, then ``signoff run``
+     - -0.31 / -0.65 placed; met after the tree
+     - -0.012 (sign-off, fast, ``scan_out``)
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 0.810
+   * - C3
+     - chip, bd2d0b0
+     - clock tree
+     - -1.22 / -15.83 placed; -0.36 / -0.36 after the tree (a ``SCAN_OUT`` path)
+     - met in the flow's report
+     - not routed
+     - not routed
+     - 8.983
+
+   * - P4
+     - plane, d8428c9 (bench 9ee8ae6)
+     - GDS, then ``signoff run``: SIGNOFF PASS
+     - +0.150 / 0 (sign-off)
+     - +0.016 (sign-off, fast)
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 0.810
+   * - C4
+     - chip, 9ee8ae6
+     - GDS without seal ring or fill, then ``signoff run``
+     - see ``chip_signoff.rst``
+     - see ``chip_signoff.rst``
+     - 0
+     - 0 (router)
+     - 8.983
+
+Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
+fixes, P1, C1 to C3), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4).
+Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
+``chip_route.png`` (C4 routed), each drawn by ``scripts/layout_picture.tcl``.
