@@ -132,3 +132,38 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - After a reset, video is discarded until ``VID_PSYNC`` has been low and a line starts with it high.
      - bench ``reset`` and ``soft_reset`` (also in a page's first line): the rest of the page is
        discarded until a new page start
+
+Known weaknesses
+----------------
+
+These were found by probes, mutants and reasoning after the reviews, and are left as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Weakness
+     - Why it stands
+   * - Lines shorter than about 4,000 pixels arrive at under 95 Mpix/s, because each line costs ``REACH``
+       flush cycles and the ``LREQ`` gap (about 94 Mpix/s at 2,048 pixels, estimated from the rule).
+     - A letter page's line is 10,200 pixels, at which the bench measures 95.6 Mpix/s.
+   * - After an input FIFO overflow the dispatcher may wait for a line end that was dropped, so ``LREQ``
+       stays low until the soft reset.
+     - An overflow only follows a broken ``LREQ`` rule, and the interface tells you to write the soft
+       reset.
+   * - Surviving chip mutants: the test clock input of a clock mux, a clock gate's test enable, the first
+       stage of the SPI request synchronizer, and three flops without reset (``plane_flush``,
+       ``request_read``, ``read_data``).
+     - The first is seen only through a scan shift. The gate's test enable changes only power. The
+       request copy follows the synchronizer, so an inverted first stage is absorbed. Each flop without
+       reset is reloaded before anything reads it.
+   * - Surviving plane mutants: ``read_issued`` stuck at 1, and ``center_valid`` and ``divide_valid``
+       without reset.
+     - The kit's SRAM model holds its output between reads, so capturing on every advance reads the same
+       data. The valid bits differ only in test mode, where the latency assertion is off.
+   * - The top's logic is not fenced into the west strip. The placer gathers it at the planes' pins and in
+       the channels.
+     - Timing after the tree met on ``CLK``, ``PCLK``, ``VCLK`` and ``SCK``. A fence is left for the
+       first full pass.
+   * - The die is 2,997 um, not 2,850, since the kit places a 70 um bond pad outside each pad cell.
+     - The core keeps the planned 2,271 um.

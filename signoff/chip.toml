@@ -73,10 +73,10 @@ output_ns = [0.0, 10.0]
 
 # Scan flops and chains are inserted by the flow
 [[inserted]]
-hold = { SCAN_EN = 0 }
+hold = { SCAN_EN = 0, "ret_plane/scan_in" = 0 }
 ports = ["SCAN_IN*", "SCAN_OUT*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after synthesis; functional mode holds SCAN_EN low"
+reason = "scan flops and chains are inserted after synthesis; functional mode holds SCAN_EN low, and a plane reads its scan input only in shift"
 
 # Clock-domain crossings and asynchronous inputs
 [[crossing]]
