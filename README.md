@@ -15,10 +15,10 @@ findings and what covers each.
 
 ## Status
 
-Figures are from runs on commit d7fa381 and its parents, recorded in `runs/` (the run names below are
-the rows of `runs/README.rst`). The plane's design, flow and bench are unchanged since the runs that
-measured them. Figures marked "flow" come from the flow's own report with estimated parasitics, not from
-sign-off.
+The figures come from runs on commit 9ee8ae6 and its parents, recorded in `runs/` (the run names below are
+the rows of `runs/README.rst`). The RTL, bench, constraints and plane flow of the commit that carries this
+README are those of 9ee8ae6; later commits add the chip's GDS merge, sign-off settings and documents.
+Figures marked "flow" come from the flow's own report with estimated parasitics, not from sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,9 +32,10 @@ sign-off.
 | Latency | 7 `CLK` cycles from window center to output FIFO | asserted in every bench run and every plane | bench |
 | Size | about 31,000 cells | 22,581 cells at `REACH` 48 (3,159 a plane, 9,945 at the top) | `runs/size.rst` |
 | Coverage | 90% of lines and branches | 100%, 100% (plane) | P4 |
-| Mutants | 85% of 30, 70% of 20 in control | plane 93.3%, 80%; chip 93.3%, 85% | P4; bench at 9ee8ae6 |
+| Mutants | 85% of 30, 70% of 20 in control | plane 93.3%, 80%; chip 93.3%, 85% | P4; CI run on a clean checkout of d7fa381 |
 | Static drop | 1% in a plane, 2% at the chip | plane 0.05% (sign-off); chip 3.0% (flow estimate, not sign-off) | P4, C4 |
 | DRC | none | plane 0 (kit deck); chip 0 router violations, kit deck not yet clean | P4, C4 |
+| CI | well inside 180 minutes, aim 20 | 12.5 minutes on a clean checkout of d7fa381, with an empty HOME | CI |
 | Die | square, about 2.85 mm | 2.997 mm (the kit's bond pads sit outside the pad cells) | C1 |
 
 
@@ -47,8 +48,10 @@ through GDS with SIGNOFF PASS, and CI. The review findings of both reviews are i
 `doc/design_review.rst`.
 
 What is open, each listed in `signoff/pending` with its figure where sign-off measures it:
-- The chip is not signed off. It is routed and streamed without the seal ring or fill, its `shift`
-  mode misses timing after the tree, and its sign-off run is in `runs/chip_signoff.rst`.
+- The chip is not signed off. It is routed (0 router violations) and streamed without the seal ring or
+  fill. Its first sign-off run (`runs/chip_signoff.rst`) misses setup by 1.58 ns and hold by 1.06 ns in
+  `func`, misses `shift` timing, slew and capacitance limits and clock slew, and merged a plane that has
+  no passing run of its own.
 - The chip's placed slack (-1.22 ns) is outside the 5% target until the tree step's repair.
 - The chip's static drop in the flow's own analysis (3.0%) is over its 2% share.
 - RTL freeze, the core outline from the 52% utilization, flat timing of the whole die, the four-state
