@@ -260,22 +260,29 @@ module ret_registers (
     end
   end
 
-  // Read a table byte in two registered steps, since the shadows lie beside the four planes
+  // Read a table byte in three registered steps, since the shadows lie beside the four planes
+  // Each plane's index copy loads only for its own table, so the copies stay apart and can sit
+  // beside their shadows.
+  logic [3:0][2:0] plane_index;
   logic [3:0][7:0] plane_byte;
   logic [7:0]      table_byte;
-  logic [1:0]      read_delay;
+  logic [2:0]      read_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      plane_index <= '0;
       plane_byte <= '0;
       table_byte <= '0;
       read_delay <= '0;
     end else begin
       for (int plane = 0; plane < 4; plane++) begin
-        plane_byte[plane] <= table_shadow[{2'(plane), table_index[2:0]}];
+        if (table_index[4:3] == 2'(plane)) begin
+          plane_index[plane] <= table_index[2:0];
+        end
+        plane_byte[plane] <= table_shadow[{2'(plane), plane_index[plane]}];
       end
       table_byte <= plane_byte[table_index[4:3]];
-      read_delay <= {read_delay[0], read};
+      read_delay <= {read_delay[1:0], read};
     end
   end
 
@@ -304,7 +311,7 @@ module ret_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read_delay[1]) begin
+    end else if (read_delay[2]) begin
       read_data <= selected;
     end
   end

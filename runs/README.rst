@@ -82,7 +82,16 @@ Area is the die. The records below give the cause and fix of each.
      - 0 (router)
      - 8.983
 
+   * - C5
+     - chip, per-plane table index copies
+     - detailed placement
+     - +0.12 on ``CLK``; -0.15 on ``PCLK``; -0.70 / -6.75 over all groups (``SCK`` recovery)
+     - not judged before the tree
+     - not routed
+     - not routed
+     - 8.983
+
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
-fixes, P1, C1 to C3), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4).
+fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
 ``chip_route.png`` (C4 routed), each drawn by ``scripts/layout_picture.tcl``.

@@ -30,8 +30,9 @@ What failed, and the next step for each:
 - ``slack``: ``func`` setup -1.58 ns at slow, from the table read's address register to the per-plane
   byte registers (the flow's estimate had +0.06 ns), and ``func`` hold -1.06 ns on the scan link that the
   chain draws from the ``VCLK`` reset synchronizer to the ``PCLK`` one. In ``shift``, setup -1.08 ns to
-  ``FCLK0`` and hold -0.50 ns on 37 endpoints, as the first tree run showed. The address fan-out wants a
-  register per plane, and the chain wants its domain changes ordered or held by lockup latches.
+  ``FCLK0`` and hold -0.50 ns on 37 endpoints, as the first tree run showed. Since this run the table
+  index has a copy beside each plane (run C5 meets ``CLK`` after placement); the chain still wants its
+  domain changes ordered or held by lockup latches.
 - ``electrical``: the ``TEST_MODE`` pad drives the clock muxes' selects unbuffered (2.2 ns against 1.2),
   and the address fan-out nets carry up to 495 fF. The top needs slew repair after routing.
 - ``clocks``: 376 ps of clock slew at typical on ten code register clock pins behind the ``PCLK`` test mux.

@@ -39,9 +39,21 @@ Chip
    * - C3
      - the address fan-out to the four per-plane selects, through unsized placement buffers
      - -1.22
-     - none in RTL; the tree step's repair sizes the chain
+     - a copy of the table index beside each plane, loaded only for that plane's table
+   * - C5
+     - a table shadow's write, from the registered SPI address and data
+     - +0.12
+     - none needed
 
-After the tree and repair, run C3 has +0.06 ns on that path. The worst functional endpoint is then a
+Run C5 meets ``CLK`` after placement. Its worst ``PCLK`` path, the north port's read mux, misses by 0.15 ns
+(1.4% of the period), and the SPI port's release from ``SPI_CS_N`` misses recovery by 0.70 ns (1.4% of
+the ``SCK`` period), both within the 5% target::
+
+    u_registers.table_shadow[133]$_DFFE_PN1P_/D (sg13g2_sdfrbpq_1)    8.79    8.67    0.12 (MET)
+    u_port_north.code_low[2]$_DFF_PN0_/D (sg13g2_sdfrbpq_1)    9.40    9.55   -0.15 (VIOLATED)
+    u_spi.receive[2]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1)   48.67   49.37   -0.70 (VIOLATED)
+
+After the tree and repair, run C3 had +0.06 ns on the address path. The worst functional endpoint is then a
 ``PCLK`` code register (+0.14 ns), and the worst of all is ``SCAN_OUT[2]`` in the flow's own constraints
 (-0.36 ns), which leave the scan enable free.
 
@@ -57,7 +69,6 @@ parasitics)::
 
 The video capture meets setup by 2.3 ns and the SPI port by 2.7 ns at the slow corner after the tree.
 
-Open: the chip's placed slack (-1.22 ns) is outside the target until the tree step repairs it; the chip's
-``shift`` mode is not met after the tree (setup -1.18 ns, hold -1.62 ns at slow, from the first tree run),
+Open: the chip's ``shift`` mode is not met after the tree (setup -1.18 ns, hold -1.62 ns at slow, from the first tree run),
 because chain links cross domains behind the test clock muxes and the scan inputs reach the capture flops'
 data pins.

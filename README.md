@@ -15,16 +15,17 @@ findings and what covers each.
 
 ## Status
 
-The figures come from runs on commit 9ee8ae6 and its parents, recorded in `runs/` (the run names below are
-the rows of `runs/README.rst`). The RTL, bench, constraints and plane flow of the commit that carries this
-README are those of 9ee8ae6; later commits add the chip's GDS merge, sign-off settings and documents.
+The figures come from runs on commit 9ee8ae6, its parents, and run C5 on the commit that carries this README, recorded in `runs/` (the run names below are
+the rows of `runs/README.rst`). Since 9ee8ae6 the plane's RTL, flow and bench are unchanged; the chip's
+RTL changed once more (run C5's table read), and the chip's GDS merge, sign-off settings and documents
+were added.
 Figures marked "flow" come from the flow's own report with estimated parasitics, not from sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Plane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P4 |
 | Core clock at the plane | 9.524 ns, slow corner, 5% derates, 0.3 ns uncertainty | setup +0.150 ns, hold +0.016 ns (sign-off) | P4 |
-| Core clock at the chip, after placement | within 5% (-0.48 ns) | -1.22 ns before timing repair; +0.06 ns on the same path after the tree (flow) | C3 |
+| Core clock at the chip, after placement | within 5% (-0.48 ns) | +0.12 ns on `CLK`; `PCLK` -0.15 ns and `SCK` recovery -0.70 ns, both within 5% (flow) | C5 |
 | Video capture | 6.8 ns max, 1.0 ns min input delay against `VCLK` | +2.32 ns setup at slow after the tree (flow) | C3 |
 | Codes | 4.7 ns setup, 1.0 ns hold against `FCLK`, 10 pF | setup +0.97 / +0.27 ns, hold +0.37 / +1.73 ns, slow / fast (flow) | C3 |
 | SPI | 20 ns in, 25 ns out against `SCK` | +2.75 ns setup at slow after the tree (flow) | C3 |
@@ -49,10 +50,9 @@ through GDS with SIGNOFF PASS, and CI. The review findings of both reviews are i
 
 What is open, each listed in `signoff/pending` with its figure where sign-off measures it:
 - The chip is not signed off. It is routed (0 router violations) and streamed without the seal ring or
-  fill. Its first sign-off run (`runs/chip_signoff.rst`) misses setup by 1.58 ns and hold by 1.06 ns in
-  `func`, misses `shift` timing, slew and capacitance limits and clock slew, and merged a plane that has
+  fill. Its first sign-off run (`runs/chip_signoff.rst`), on the RTL before run C5's fix, misses setup by
+  1.58 ns and hold by 1.06 ns in `func`, misses `shift` timing, slew and capacitance limits and clock slew, and merged a plane that has
   no passing run of its own.
-- The chip's placed slack (-1.22 ns) is outside the 5% target until the tree step's repair.
 - The chip's static drop in the flow's own analysis (3.0%) is over its 2% share.
 - RTL freeze, the core outline from the 52% utilization, flat timing of the whole die, the four-state
   simulation, the scan shift simulation, the current-density check and the pinout table are not done.
