@@ -33,7 +33,7 @@ Figures marked "flow" come from the flow's own report with estimated parasitics,
 | Latency | 7 `CLK` cycles from window center to output FIFO | asserted in every bench run and every plane | bench |
 | Size | about 31,000 cells | 22,581 cells at `REACH` 48 (3,159 a plane, 9,945 at the top) | `runs/size.rst` |
 | Coverage | 90% of lines and branches | 100%, 100% (plane) | P4 |
-| Mutants | 85% of 30, 70% of 20 in control | plane 93.3%, 80%; chip 93.3%, 85% | P4; CI run on a clean checkout of d7fa381 |
+| Mutants | 85% of 30, 70% of 20 in control | plane 93.3%, 80%; chip 93.3%, 85% | P4; chip bench and mutants on 443ffa5 |
 | Static drop | 1% in a plane, 2% at the chip | plane 0.05% (sign-off); chip 3.0% (flow estimate, not sign-off) | P4, C4 |
 | DRC | none | plane 0 (kit deck); chip 0 router violations, kit deck not yet clean | P4, C4 |
 | CI | well inside 180 minutes, aim 20 | 12.5 minutes on a clean checkout of d7fa381, with an empty HOME | CI |
@@ -48,12 +48,13 @@ the constraints by mode, the flow of both levels through placement with the plan
 through GDS with SIGNOFF PASS, and CI. The review findings of both reviews are in
 `doc/design_review.rst`.
 
-What is open, each listed in `signoff/pending` with its figure where sign-off measures it:
+What is open (each miss that sign-off measured stands in `signoff/pending` with its figure):
 - The chip is not signed off. It is routed (0 router violations) and streamed without the seal ring or
   fill. Its first sign-off run (`runs/chip_signoff.rst`), on the RTL before run C5's fix, misses setup by
-  1.58 ns and hold by 1.06 ns in `func`, misses `shift` timing, slew and capacitance limits and clock slew, and merged a plane that has
-  no passing run of its own.
-- The chip's static drop in the flow's own analysis (3.0%) is over its 2% share.
+  1.58 ns and hold by 1.06 ns in `func`, misses `shift` timing, slew and capacitance limits and clock slew,
+  and merged a plane that has no passing run of its own.
+- The chip's static drop in the flow's own analysis (3.0%) is over its 2% share; sign-off's drop check on
+  the chip had not finished.
 - RTL freeze, the core outline from the 52% utilization, flat timing of the whole die, the four-state
   simulation, the scan shift simulation, the current-density check and the pinout table are not done.
 - Five chip mutants and two plane mutants survive; `doc/design_review.rst` and the run records say why.
