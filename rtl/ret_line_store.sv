@@ -84,9 +84,11 @@ module ret_line_store #(
     end
   end
 
+  // Also run the capture clock in reset, so that the capture flops clear through their clock when reset is
+  // low from the start of a two-state simulation and has no falling edge
   ret_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (read_issued),
+    .enable      (read_issued | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (capture_clk)
   );

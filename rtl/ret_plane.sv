@@ -30,9 +30,11 @@ module ret_plane #(
 
   assign advance = in_valid & cfg_enable;
 
+  // Also run the window clock in reset, so that the window and line-store flops clear through their clock
+  // when reset is low from the start of a two-state simulation and has no falling edge
   ret_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (advance | ~rst_n),
     .test_enable (test_mode),
     .gated_clk   (window_clk)
   );
