@@ -1028,9 +1028,10 @@ module sezana_tb;
   endtask
 
   initial begin
-    // Assert RST_N by an edge, so that reset acts on a random start too
+    // Assert RST_N by an edge, so that reset acts on a random start too, and forget any LREQ rise before it
     #(0.5);
     RST_N = 1'b0;
+    u_raster.note_reset();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("period_ns=%f", clk_ns)) begin
       if (clk_ns < 1.0 || clk_ns > 100.0) begin
