@@ -35,7 +35,7 @@ RECORD = scripts/record_check.sh $(CHECKS)
 
 signoff:
 	rm -rf $(CHECKS)
-	$(MAKE) --no-print-directory plane-final plane-views chip-final chip-sealed FLOW_CORES=$(JOBS)
+	$(MAKE) --no-print-directory plane-final plane-views chip-final chip-eco chip-sealed FLOW_CORES=$(JOBS)
 	$(RECORD) plane $(SIGNOFF) run signoff/plane.toml -j $(JOBS)
 	$(RECORD) chip $(SIGNOFF) run signoff/chip.toml -j $(JOBS)
 	$(MAKE) --no-print-directory signoff-checks

@@ -150,15 +150,39 @@ chip-route: chip-cts
 chip-final: chip-cts
 	$(CHIP_FLOW) finish
 
+# Timing ECO on the routed chip against sign-off's own parasitics, as the flow variant eco. Sign-off's slack
+# check on the routed chip is expected to fail here, so only its parasitics are required. The stamp holds the
+# checksum of the routed database that the variant was made from.
+CHIP_ECO_RESULTS = $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/eco
+CHIP_ECO_INPUT = $(PROJECT_ROOT)/build/signoff/chip-eco-input
+CHIP_ECO_STAMP = $(CHIP_ECO_RESULTS)/6_0_eco.source
+ECO_SETTINGS = ECO_SOURCE=$(CHIP_RESULTS) ECO_PARASITICS_SLOW=$(CHIP_ECO_INPUT)/parasitics/slow_1p08V_125C.spef \
+  ECO_PARASITICS_FAST=$(CHIP_ECO_INPUT)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: chip-eco
+
+chip-eco: chip-final
+	@if [ -f $(CHIP_ECO_STAMP) ] && [ -f $(CHIP_ECO_RESULTS)/6_final.gds ] && \
+	    md5sum < $(CHIP_RESULTS)/6_final.odb | cmp -s - $(CHIP_ECO_STAMP); then \
+	  echo "chip-eco: the variant eco already holds the ECO of this routed chip"; \
+	else \
+	  rm -rf $(CHIP_ECO_INPUT) $(CHIP_ECO_RESULTS) && \
+	  { $(SIGNOFF) run signoff/chip.toml --only slack -D variant=base --out $(CHIP_ECO_INPUT) -j $(FLOW_CORES) || true; } && \
+	  test -s $(CHIP_ECO_INPUT)/parasitics/slow_1p08V_125C.spef && test -s $(CHIP_ECO_INPUT)/parasitics/fast_1p32V_m40C.spef && \
+	  $(CHIP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) && \
+	  $(CHIP_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
+	  md5sum < $(CHIP_RESULTS)/6_final.odb > $(CHIP_ECO_STAMP); \
+	fi
+
 # The chip's GDS with the kit's seal ring and fill, written beside the flow's own
-CHIP_SEALED = $(CHIP_RESULTS)/6_final_sealed.gds
+CHIP_SEALED = $(CHIP_ECO_RESULTS)/6_final_sealed.gds
 
 .PHONY: chip-sealed
 
-chip-sealed: chip-final
+chip-sealed: chip-eco
 	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile $(CHIP_SEALED)
 
-$(CHIP_SEALED): $(CHIP_RESULTS)/6_final.gds
+$(CHIP_SEALED): $(CHIP_ECO_RESULTS)/6_final.gds
 	rm -f $@ $@.partial
 	$(PYTHON) $(PROJECT_ROOT)/scripts/seal_fill.py --threads $(FLOW_CORES) --work $(CHIP_RESULTS)/seal_fill \
 	  $< $@.partial

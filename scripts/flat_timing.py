@@ -11,7 +11,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHIP_RESULTS = "build/flow/chip/results/ihp-sg13g2/chip/base"
+CHIP_RESULTS = "build/flow/chip/results/ihp-sg13g2/chip/eco"
 PLANE_RESULTS = "build/flow/plane/results/ihp-sg13g2/plane/base"
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}

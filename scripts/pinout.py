@@ -11,7 +11,7 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHIP_ODB = "build/flow/chip/results/ihp-sg13g2/chip/base/6_final.odb"
+CHIP_ODB = "build/flow/chip/results/ihp-sg13g2/chip/eco/6_final.odb"
 TIMING = "build/sta3"
 CORNERS = ["slow", "fast"]
 SIDES = ["West", "East", "North", "South"]

@@ -10,7 +10,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHIP_NETLIST = "build/flow/chip/results/ihp-sg13g2/chip/base/6_final.v"
+CHIP_NETLIST = "build/flow/chip/results/ihp-sg13g2/chip/eco/6_final.v"
 PLANE_NETLIST = "build/flow/plane/results/ihp-sg13g2/plane/base/6_final.v"
 COLORS = ["c", "m", "y", "k"]
 BALANCE_LIMIT = 0.10

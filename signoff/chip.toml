@@ -8,14 +8,16 @@ patience = 3
 [vars]
 work = "build/flow"
 stage = "6_final"
+# The routed chip after its timing ECO; the ECO's own sign-off input reads the flow's variant base
+variant = "eco"
 # The plane's views from its routed database; CI's early check takes those of the placed plane
 views = "views"
 
 [files]
 synth = "$work/chip/results/ihp-sg13g2/chip/base/1_2_yosys.v"
-odb = "$work/chip/results/ihp-sg13g2/chip/base/$stage.odb"
+odb = "$work/chip/results/ihp-sg13g2/chip/$variant/$stage.odb"
 # The flow's GDS with the kit's seal ring and fill (make chip-sealed)
-gds = "$work/chip/results/ihp-sg13g2/chip/base/6_final_sealed.gds"
+gds = "$work/chip/results/ihp-sg13g2/chip/$variant/6_final_sealed.gds"
 
 [[mode]]
 name = "func"

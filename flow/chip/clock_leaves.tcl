@@ -1,8 +1,9 @@
 # Long clock leaves
 
 # The port registers sit at their pads, hundreds of microns from the nearest leaf of the tree, and the tree
-# builder leaves those wires unbuffered. Give each group of distant registers on a leaf net a buffer of its own
-# near them, and leave the upper tree, which the builder balanced against the planes' insertion delay, alone.
+# builder leaves those wires unbuffered. It also hangs a few registers straight on branch nets that cross the
+# die. Give each group of distant registers a buffer of its own near them, and leave the tree's own buffers
+# and the planes' clock pins, which the builder balanced against the planes' insertion delay, alone.
 set block [ord::get_db_block]
 set limit [ord::microns_to_dbu $::env(CLOCK_LEAF_LIMIT)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -22,16 +23,15 @@ set added 0
 foreach net $nets {
   set driver ""
   set loads {}
-  set leaf 1
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      if {![[[$iterm getInst] getMaster] isSequential]} { set leaf 0 }
+    } elseif {[$iterm isInputSignal] && [$master isCore] && [$master isSequential] && ![string match *lgcp* [$master getName]]} {
       lappend loads $iterm
     }
   }
-  if {$driver eq "" || !$leaf || ![llength $loads]} continue
+  if {$driver eq "" || ![llength $loads]} continue
 
   # Registers beyond the limit, in groups that each fit within it
   lassign [pin_point $driver] driver_x driver_y
@@ -81,4 +81,4 @@ foreach net $nets {
     incr added
   }
 }
-puts "clock leaves: $added buffers for registers over $::env(CLOCK_LEAF_LIMIT) um from their leaf driver"
+puts "clock leaves: $added buffers for registers over $::env(CLOCK_LEAF_LIMIT) um from their clock driver"

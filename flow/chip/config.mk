@@ -83,3 +83,6 @@ export TNS_END_PERCENT = 100
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Timing ECO (make chip-eco), on sign-off's own parasitics, so the margin stays small
+export ECO_SETUP_MARGIN = 0.1
