@@ -84,5 +84,6 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Timing ECO (make chip-eco), on sign-off's own parasitics, so the margin stays small
+# Timing ECO (make chip-eco), on sign-off's own parasitics, so the margins stay small
 export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.05

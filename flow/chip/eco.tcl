@@ -1,91 +1,38 @@
-# Timing ECO on the routed chip
+# Timing ECO on the routed chip, setup and routing
 
 # The flow's own extraction reads the long nets of the top lighter than sign-off's does, so its last repair
-# leaves paths that sign-off fails. This step repairs the routed database against sign-off's own parasitics
-# and routes only what changed. It writes 6_1_fill.odb of its own variant, for the final report and the GDS.
+# leaves paths that sign-off fails. This session repairs setup against sign-off's own parasitics, after the
+# shift hold session (eco_hold.tcl), and routes whatever either session changed. It writes 6_1_fill.odb of
+# its own variant, for the final report and the GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE)/6_final.odb
+read_db $::env(RESULTS_DIR)/6_0_eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-
-# Read sign-off's parasitics, slow and fast
-foreach corner {slow fast} {
-  set spef $::env(ECO_PARASITICS_[string toupper $corner])
-  if {![file readable $spef] || [file size $spef] == 0} {
-    error "eco: missing parasitics $spef"
-  }
-  read_spef -corner $corner $spef
-}
-
-proc eco_report {label} {
-  puts "eco: $label"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -violators
-}
-eco_report "before repair"
-
-# Record every cell and net, to find what the repair changes
-set block [ord::get_db_block]
-set before_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set before_nets [$net getName] [net_pins $net]
-}
+source $::env(PROJECT_ROOT)/flow/chip/eco_common.tcl
+eco_read_parasitics
+eco_report "func, before repair"
+source $::env(RESULTS_DIR)/6_0_eco_record.tcl
+eco_note_start
 
 # Repair setup by sizing and pin swaps alone. A new buffer's nets would have no parasitics here, and a trial
 # that let repair buffer placed them hundreds of microns from their loads (3 ns slews once routed).
-remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -sequence sizeup,swap \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-eco_report "after repair, on sign-off's parasitics for unchanged nets"
+eco_place_changed
+eco_report "func, after repair, on sign-off's parasitics for unchanged nets"
 
-# Legalize only new and resized cells: every other cell is locked while the placer runs
-set changed_cells {}
+# Drop the wires of every net whose pins changed or moved in either session, so that they are routed again
+set block [ord::get_db_block]
+set moved [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_cells $name]} {
-    lappend changed_cells $inst
-  } elseif {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "eco: [llength $changed_cells] new or resized cells"
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $before_cells $name] 2]
-  }
-}
-check_placement -verbose
-
-# Drop the wires of every net whose pins changed or moved, so that detailed routing routes them again
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 1] ne [$inst getLocation] \
-        || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $::eco_cells $name] || [dict get $::eco_cells $name] ne \
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
     dict set moved $name 1
   }
 }
@@ -93,14 +40,10 @@ set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
+  set touched [expr {![dict exists $::eco_nets $name] || [dict get $::eco_nets $name] ne [eco_net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} break
+    set touched [dict exists $moved [[$iterm getInst] getName]]
   }
   if {$touched} {
     set wire [$net getWire]
@@ -110,7 +53,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-puts "eco: [dict size $moved] cells moved or changed, $rerouted nets to route again"
+puts "eco: [dict size $moved] cells new, resized or moved, $rerouted nets to route again"
 global_route -end_incremental
 
 # Route the changed nets and repair their antennas
@@ -137,7 +80,7 @@ write_spef $::env(RESULTS_DIR)/6_0_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
-eco_report "after repair, on the flow's extraction"
+eco_report "func, after routing, on the flow's extraction"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
