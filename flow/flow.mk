@@ -150,33 +150,48 @@ chip-route: chip-cts
 chip-final: chip-cts
 	$(CHIP_FLOW) finish
 
-# Timing ECO on the routed chip against sign-off's own parasitics, as the flow variant eco: shift hold in one
-# session, then setup and routing in another. Sign-off's slack check on the routed chip is expected to fail
-# here, so only its parasitics are required. The stamp holds the checksums of the routed database and of the
+# Timing ECO on the routed chip against sign-off's own parasitics: shift hold in one session, then setup and
+# routing in another. Two rounds, base to eco_1 and eco_1 to eco, since routing the cells that the first round
+# sized and moved took back part of its gain. Each round reads the parasitics of sign-off's slack check on its
+# source, which is expected to fail there. The stamp holds the checksums of the routed database and of the
 # ECO's scripts and settings.
 CHIP_ECO_RESULTS = $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/eco
 CHIP_ECO_INPUT = $(PROJECT_ROOT)/build/signoff/chip-eco-input
 CHIP_ECO_STAMP = $(CHIP_ECO_RESULTS)/6_0_eco.source
 CHIP_ECO_SOURCES = $(CHIP_RESULTS)/6_final.odb $(addprefix $(PROJECT_ROOT)/flow/chip/,eco.tcl eco_hold.tcl eco_common.tcl config.mk)
-ECO_SETTINGS = ECO_SOURCE=$(CHIP_RESULTS) ECO_PARASITICS_SLOW=$(CHIP_ECO_INPUT)/parasitics/slow_1p08V_125C.spef \
-  ECO_PARASITICS_FAST=$(CHIP_ECO_INPUT)/parasitics/fast_1p32V_m40C.spef
 
-.PHONY: chip-eco
+# One round: $(1) is the source variant, $(2) the variant written
+define eco_round
+	rm -rf $(CHIP_ECO_INPUT)_$(2) $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/$(2)
+	$(SIGNOFF) run signoff/chip.toml --only slack -D variant=$(1) --out $(CHIP_ECO_INPUT)_$(2) -j $(FLOW_CORES) || true
+	test -s $(CHIP_ECO_INPUT)_$(2)/parasitics/slow_1p08V_125C.spef
+	test -s $(CHIP_ECO_INPUT)_$(2)/parasitics/fast_1p32V_m40C.spef
+	$(CHIP_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chip/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+	  ECO_SOURCE=$(FLOW_WORK)/chip/results/ihp-sg13g2/chip/$(1) \
+	  ECO_PARASITICS_SLOW=$(CHIP_ECO_INPUT)_$(2)/parasitics/slow_1p08V_125C.spef \
+	  ECO_PARASITICS_FAST=$(CHIP_ECO_INPUT)_$(2)/parasitics/fast_1p32V_m40C.spef
+	$(CHIP_FLOW) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(FLOW_WORK)/chip/results/ihp-sg13g2/chip/$(1) \
+	  ECO_PARASITICS_SLOW=$(CHIP_ECO_INPUT)_$(2)/parasitics/slow_1p08V_125C.spef \
+	  ECO_PARASITICS_FAST=$(CHIP_ECO_INPUT)_$(2)/parasitics/fast_1p32V_m40C.spef
+	$(CHIP_FLOW) FLOW_VARIANT=$(2) do-6_report
+endef
+
+.PHONY: chip-eco chip-eco-rounds
 
 chip-eco: chip-final
 	@if [ -f $(CHIP_ECO_STAMP) ] && [ -f $(CHIP_ECO_RESULTS)/6_final.gds ] && \
 	    cat $(CHIP_ECO_SOURCES) | md5sum | cmp -s - $(CHIP_ECO_STAMP); then \
 	  echo "chip-eco: the variant eco already holds the ECO of this routed chip"; \
 	else \
-	  rm -rf $(CHIP_ECO_INPUT) $(CHIP_ECO_RESULTS) && \
-	  { $(SIGNOFF) run signoff/chip.toml --only slack -D variant=base --out $(CHIP_ECO_INPUT) -j $(FLOW_CORES) || true; } && \
-	  test -s $(CHIP_ECO_INPUT)/parasitics/slow_1p08V_125C.spef && test -s $(CHIP_ECO_INPUT)/parasitics/fast_1p32V_m40C.spef && \
-	  $(CHIP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chip/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold $(ECO_SETTINGS) && \
-	  $(CHIP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/chip/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_SETTINGS) && \
-	  $(CHIP_FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
+	  $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile chip-eco-rounds && \
 	  cat $(CHIP_ECO_SOURCES) | md5sum > $(CHIP_ECO_STAMP); \
 	fi
 
+chip-eco-rounds:
+	$(call eco_round,base,eco_1)
+	$(call eco_round,eco_1,eco)
+	$(CHIP_FLOW) FLOW_VARIANT=eco do-gds
 # The chip's GDS with the kit's seal ring and fill, written beside the flow's own
 CHIP_SEALED = $(CHIP_ECO_RESULTS)/6_final_sealed.gds
 

@@ -73,7 +73,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Report on the flow's own extraction, which reads lighter than sign-off's
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+
+# Report on the flow's own extraction, which reads lighter than sign-off's. The database is written first,
+# since extraction reorders the wires into a form that the detailed router of a later round can't read
+# (DRT-1010, non-orthogonal wire).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_0_eco.spef
@@ -81,7 +87,3 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }
 eco_report "func, after routing, on the flow's extraction"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -16,7 +16,8 @@ foreach plane [$block getInsts] {
       if {$load ne $iterm && [$load isInputSignal]} { lappend loads $load }
     }
     if {![llength $loads]} continue
-    set name [$plane getName]_[[$iterm getMTerm] getName]_buffer
+    # Keep brackets out of the new names, which the SPEF escapes and sign-off's reader then fails to match
+    set name [string map {[ _ ] _} [$plane getName]_[[$iterm getMTerm] getName]_buffer]
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set output [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $net
