@@ -151,36 +151,36 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
        stays low until the soft reset.
      - An overflow only follows a broken ``LREQ`` rule, and the interface tells you to write the soft
        reset.
-   * - Surviving chip mutants: the test clock input of a clock mux, a clock gate's test enable, the first
-       stage of the SPI request synchronizer, and three flops without reset (``plane_flush``,
-       ``request_read``, ``read_data``).
-     - The first is seen only through a scan shift. The gate's test enable changes only power. The
-       request copy follows the synchronizer, so an inverted first stage is absorbed. Each flop without
-       reset is reloaded before anything reads it.
-   * - Surviving plane mutants: ``read_issued`` stuck at 1, and ``center_valid`` and ``divide_valid``
-       without reset.
-     - The kit's SRAM model holds its output between reads, so capturing on every advance reads the same
-       data. The valid bits differ only in test mode, where the latency assertion is off.
+   * - Surviving chip mutants (the bench of the frozen RTL): the test clock input of a clock mux, a clock
+       gate's test enable, the first stage of the SPI request synchronizer, the ``~rst_n`` term of a plane's
+       capture gate stuck at 1, and ``request_read`` without reset. Earlier draws also left ``plane_flush``
+       and ``read_data`` without reset.
+     - The first is seen only through a scan shift. The gate's test enable and the capture gate's term
+       change only power, since the kit's SRAM model holds its output between reads. The request copy
+       follows the synchronizer, so an inverted first stage is absorbed. Each flop without reset is
+       reloaded before anything reads it.
+   * - Surviving plane mutants (run P5): ``read_issued`` stuck at 1, the capture gate's ``~rst_n`` term
+       stuck at 1, the hold term of ``flushing`` stuck at 0, and ``read_data`` and ``divide_valid`` without
+       reset.
+     - The kit's SRAM model holds its output between reads, so capturing on more advances reads the same
+       data. ``flushing`` differs only on an advance that ends a flush before ``REACH`` flush columns,
+       which only a reset can cause, and that reset clears the line store too. ``read_data`` is masked by
+       ``rows_in_use`` on the first line after reset, and ``divide_valid`` is cleared by the first clock edge
+       in reset and drives only the latency assertion. Each mutant was rebuilt by hand and passed all ten
+       bench runs, and a probe on the real RTL counted no advance that ends a flush early.
    * - The top's logic is not fenced into the west strip. The placer gathers it at the planes' pins and in
        the channels.
      - Timing after the tree met on ``CLK``, ``PCLK``, ``VCLK`` and ``SCK``. A fence is left for the
        first full pass.
    * - The die is 2,997 um, not 2,850, since the kit places a 70 um bond pad outside each pad cell.
      - The core keeps the planned 2,271 um.
-   * - The plane's window and line-store flops are clocked only through clock gates that stay closed in
-       reset. A two-state simulator whose reset synchronizer starts at 0 sees no falling edge on the
-       planes' ``rst_n``, so those flops keep their random start. Sign-off's gate simulation of the chip
-       fails from one of its three random starts for this reason, and the RTL bench fails from 6 of 39
-       random starts (seeds 2 to 40 of ``cases``).
-     - In silicon the clear acts on its level while ``RST_N`` is low, and the four-state simulation sees
-       the edge from X. Opening both plane clock gates while ``rst_n`` is low removes the difference, as a
-       trial on copies showed (39 of 39 seeds), but it changes the plane, which must then be hardened
-       again. It is left for the next pass, and the gate simulation stays open.
    * - The chip's ``CLK`` tree reaches the planes' flops 0.53 ns later than the top's own flops at the slow
        corner (0.24 ns at fast), although the tree builder pulls each plane's clock pin earlier by the
        insertion delay of its view. The four planes lie within 0.11 ns of each other.
      - Flat timing of the whole die meets setup and hold in both modes with this skew.
-   * - The output FIFO's read paths cross the east port, from the read address near the middle of the
-       east edge to code registers up to 1 mm away, through weak fan-out buffers.
-     - Sign-off misses setup on them by 0.19 ns at the slow corner. An ECO that sizes up the fan-out and
-       the read multiplexer on the routed database is the next step.
+   * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
+       channel, which serves both code ports, to code registers at the east pads up to 1 mm away.
+     - The flow's timing ECO sizes them against sign-off's parasitics. One round left -0.181 ns in run R1,
+       and a second round on a copy of R1's chip gave +0.197 ns. Holding the east storage at the east pads
+       (trial C13) only moved the long wire to the read address. A copy of the read address in each port
+       would shorten the path, but the RTL is frozen.

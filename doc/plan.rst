@@ -267,12 +267,12 @@ central channel with one register stage at the top, like every other plane's.
 RTL freeze and outline
 ----------------------
 
-The RTL of commit 16a097b, which holds the scan outputs low outside shift, is the candidate for RTL
-freeze. One more change is called for by the first full pass and is not yet made: the plane's two clock
-gates should stay open while ``rst_n`` is low, so that a two-state simulation clears the gated flops as
-silicon does (see "Known weaknesses" in the design review). Freeze is declared once that change has been
-hardened and signed off in the plane. From then on, a change to ``rtl/`` needs an ECO with its own sign-off
-configuration. The change adds two gates to each plane, so the outline below stands.
+RTL freeze is declared at commit c7d9b69. Its RTL is that of the candidate 16a097b, which holds the scan
+outputs low outside shift, with one change that the first full pass called for: the plane's two clock gates
+stay open while ``rst_n`` is low, so that a two-state simulation clears the gated flops as silicon does.
+The plane was hardened again with it and passed sign-off (run P5 in the run records). From now on, a change
+to ``rtl/`` needs an ECO with its own sign-off configuration. The change adds two gates to each plane, so the
+outline below stands.
 
 The core outline follows from the synthesized area. ``scripts/utilization.py`` adds the cell area of the
 top's netlist, four times the plane's and the eight SRAMs (784.48 x 336.46 um each), and divides by the
@@ -288,17 +288,17 @@ core. The figures below come from the frozen RTL.
      - 11,159
      - 189,107
    * - Planes, standard cells, four copies
-     - 13,136
-     - 257,347
+     - 13,148
+     - 255,122
    * - SRAMs
      - 8
      - 2,111,569
    * - Total
      -
-     - 2,558,023
+     - 2,555,797
 
-At 52% these need a square core of 2,218 um. The core is 2,271.36 um (362.88 to 2,634.24 um), so the
-measured utilization is 49.6%. The core is not shrunk to the 52% outline, because the plane array alone
+At 52% these need a square core of 2,217 um. The core is 2,271.36 um (362.88 to 2,634.24 um), so the
+measured utilization is 49.5% (``scripts/utilization.py`` in run R1). The core is not shrunk to the 52% outline, because the plane array alone
 needs 2,270 um across (the 450 um west strip, two planes of 800 um, the 120 um column channel and the 100 um
 east code port) and 2,226 um up (two planes of 1,013.04 um, the 100 um row channel and the 100 um north code
 port). The die is 2,997.12 um square: the core plus 362.88 um on each side for the core ring, the pad ring,

@@ -114,9 +114,42 @@ Area is the die. The records below give the cause and fix of each.
      - 0
      - 0 (router)
      - 8.983
+   * - P5
+     - plane, c7d9b69 (RTL freeze)
+     - GDS, then ``signoff run``: SIGNOFF PASS
+     - +0.186 / 0 (sign-off)
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0 (router), 0 (kit deck)
+     - 0.810
+   * - C12
+     - chip, 4f1ab2a
+     - global routing (stopped; R1 took the same files on)
+     - not judged
+     - -1.56 after the tree with the planes' clock pins buffered; -0.52 without
+     - not judged
+     - not routed
+     - 8.983
+   * - C13
+     - chip, 4f1ab2a with the east storage held at the east pads (not kept)
+     - clock tree
+     - +0.18 on the east read paths, against R1's +0.68
+     - not judged
+     - not routed
+     - not routed
+     - 8.983
+   * - R1
+     - both levels, ``make signoff`` from a clean clone of 4f1ab2a, resumed at 1a69c01
+     - GDS with seal ring and fill, ECO, ``signoff run`` at both levels, own checks
+     - -0.181 / -0.18 (sign-off, chip); +0.186 (plane)
+     - +0.099 (sign-off, chip); +0.033 (plane)
+     - 0
+     - 0 (router); 1 (kit deck, M2.b); 9,731 minimum-area markers in sign-off's routing check
+     - 8.983
 
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
-fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst`` (C6 to C10).
+fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
+(C6 to C13 and the ECO trials), ``signoff_r1.rst`` (R1, with P5's plane), ``own_checks.rst`` (C10).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
-``chip_route.png`` (C4 routed) and ``chip_final.png`` (C10 routed), each drawn by
+``chip_route.png`` (C4 routed) and ``chip_final.png`` (R1 after the ECO), each drawn by
 ``scripts/layout_picture.tcl``.

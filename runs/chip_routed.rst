@@ -139,4 +139,50 @@ checks alone on it (``--only slack,clocks,electrical``)::
 The plane output buffers remove the slew miss. The wider margin does not close the read paths: the flow's
 repair met them with 1.07 ns to spare by its own extraction, and sign-off still misses them. Those paths
 need an ECO on the routed database against sign-off's parasitics, or the read address and multiplexer moved
-next to the east port's storage. Neither change is in the repository yet.
+next to the east port's storage.
+
+Timing ECO (trials on C10)
+--------------------------
+
+``make chip-eco`` reads sign-off's own parasitics of the routed chip (a ``signoff run --only slack`` in a
+folder of its own) and repairs the database against them. The first trial on C10 let repair buffer as well
+as size. It closed the read paths on paper, but its 14 new buffers had no parasitics in that session and were
+placed hundreds of microns from their loads: once routed, one of their nets had a 3.06 ns slew and setup fell
+to -0.847 ns by the flow's extraction. The ECO now only sizes and swaps pins. On C10 that was one cell and two
+swaps, and sign-off's slack check then passed::
+
+    eco: before repair             worst slack max -0.190, min 0.051
+    eco: after repair              worst slack max  0.247 (sign-off's parasitics for unchanged nets)
+    signoff --only slack,electrical,clocks: every slack item passes
+
+Runs C12 and C13
+----------------
+
+C12 took the plane of the frozen RTL and two flow changes: the plane output buffers of C11, and clock-leaf
+buffers for distant registers on branch nets as well as on leaf nets (C10's clock-slew miss sat on a branch
+net that crosses the die). The first try also buffered the planes' own clock pins, which the tree had
+balanced against the planes' insertion delay, and hold repair after the tree then met -1.56 ns at the plane
+inputs (TNS -182 ns, 1,095 buffers, against -0.41 ns in C11). The leaf script now takes standard-cell
+registers only, and the next try found -0.52 ns there, as before. C12 was stopped at global routing, since
+run R1 (``runs/signoff_r1.rst``) took the same files through sign-off.
+
+C13 tried to shorten the east port's read path by holding its 768 storage flops in the east code port
+strip during global placement. It was judged after the clock tree, on the flow's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - R1
+     - C13
+   * - Worst ``PCLK`` read path into the east code registers
+     - +0.68 ns
+     - +0.18 ns
+   * - Worst write path into the east storage
+     - +2.41 ns
+     - +3.42 ns
+
+The read address comes from ``u_code_read``, which serves both code ports from the central channel, so the
+long wire only moved from the multiplexer's output to the address fan-out. C13 was not kept. A region on the
+strip (``odb::dbRegion``) stopped detailed placement (DPL-0036), since the code registers and their scan
+buffers, outside the group, also stand there.
