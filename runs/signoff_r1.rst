@@ -79,7 +79,8 @@ The new misses have three causes, each fixed in commit 49aabe3:
   (``u_plane_c_out_code[0]_buffer``). The SPEF escapes the brackets and sign-off's reader then finds neither
   the buffers nor their nets, so 48 nets went unannotated, and power and static drop could not run. The
   buffers now take names without brackets. Renamed in a copy of R1's database, the same nets passed
-  ``parasitics`` (3 of 3), and ``slack`` and ``electrical`` gave R1's figures again.
+  ``parasitics`` (3 of 3), ``slack`` and ``electrical`` gave R1's figures again, and ``power`` (60.5 mW) and
+  ``ir`` (0.47% drop, an estimate, since each plane's power is only its Liberty's) passed.
 - The ECO wrote its database after the extraction of its own report. Extraction drops the router's patches,
   which left 9,731 minimum-area markers on Metal2 to Metal4 in the routing check (the kit's deck did not
   flag them in the GDS). It also reorders the wires in a form that the router of a later round rejects
@@ -92,7 +93,10 @@ The new misses have three causes, each fixed in commit 49aabe3:
       round 2: func setup -0.181 to +0.297 ns on sign-off's parasitics, 10 nets routed again
       signoff --only slack,electrical,clocks: setup_slack_ns=0.197 hold_slack_ns=0.099
 
-The Metal2 spacing marker at (1711.30, 1601.27) has no cause yet.
+The Metal2 spacing marker at (1711.30, 1601.27) is a notch in one net (``u_port_east.u_store.words[7][4]``)
+that no ECO change touched, so it is most likely a dropped patch too. On the two-round copy, whose ECO wrote
+its database before extracting, sign-off's routing check found neither minimum-area nor spacing markers: only
+``top_layer`` failed, as it does in ``signoff/pending``.
 
 None of these fixes has had a whole run. The next whole run at 49aabe3 or later decides them.
 

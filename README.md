@@ -43,7 +43,8 @@ routed chip confirm, but it has not had a whole run yet.
 | Core utilization at RTL freeze | 52% | 49.5% (2,555,797 um2 in a 2,271.36 um core) | `scripts/utilization.py`, R1 |
 | Coverage | 90% of lines and branches | plane 100%, 100%; chip 99.4%, 99.2% | R1 |
 | Mutants | 85% of 30, 70% of 20 in control | plane 96.7%, 80%; chip 93.3%, 85% | R1 |
-| Static drop | 1% in a plane, 2% at the chip | plane 0.07%; chip not run in R1 (C10: 0.62%, an estimate) | R1, C10 |
+| Static drop | 1% in a plane, 2% at the chip | plane 0.07%; chip 0.47% on a copy of R1's database with the buffer names fixed (an estimate: the planes' power is only their Liberty's) | R1 |
+| Power | reported | 60.5 mW at typical on the `workload` run, on the same copy | R1 |
 | Current density | within the technology LEF's limits | worst 0.644 of the limit | R1 |
 | DRC | none, density after fill | plane 0; chip: one Metal2 spacing marker (M2.b), density passes after fill | R1 |
 | CI | well inside 180 minutes, aim 20 | 17.3 minutes for `.ci/run` on a clean checkout of ee42391, with an empty HOME | CI |
@@ -66,8 +67,8 @@ What is open (`runs/signoff_r1.rst` gives each cause):
   two ECO rounds closed the read path on a copy of R1's chip (+0.197 ns), and renamed nets passed the
   parasitics check. A whole run of that commit is still to come, so `signoff/pending` now lists only what
   those trials did not clear.
-- One Metal2 spacing marker (M2.b, at 1711.30, 1601.27 um, beside the east port's storage) has no cause
-  yet.
+- R1's one Metal2 spacing marker (M2.b, at 1711.30, 1601.27 um) is a notch in a net that the ECO did not
+  touch, most likely another dropped patch: sign-off's routing check of the two-round copy found none.
 - The specification's top signal layer (Metal5) fails at the pad ring, where the 52 signal pads' nets
   reach the kit's bond pads on TopMetal2. That limit misstates the requirement for the pads and stands in
   `signoff/pending`.
