@@ -47,7 +47,7 @@ routed chip confirm, but it has not had a whole run yet.
 | Power | reported | 60.5 mW at typical on the `workload` run, on the same copy | R1 |
 | Current density | within the technology LEF's limits | worst 0.644 of the limit | R1 |
 | DRC | none, density after fill | plane 0; chip: one Metal2 spacing marker (M2.b), density passes after fill | R1 |
-| CI | well inside 180 minutes, aim 20 | 17.3 minutes for `.ci/run` on a clean checkout of ee42391, with an empty HOME | CI |
+| CI | well inside 180 minutes, aim 20 | 18.9 minutes for `.ci/run` on a clean checkout of 765cab6, with an empty HOME, beside other runs | CI |
 | Die | square, about 2.85 mm | 2.997 mm (the kit's bond pads sit outside the pad cells) | R1 |
 
 The chip is not signed off.
