@@ -9,9 +9,9 @@ chip's timing ECO it was stopped, because sign-off's input to the ECO showed a s
 started again in the same folder at 04:17. The plane's and the chip's flow results were up to date, since no
 input of theirs had changed, so the second start ran the ECO, the seal ring and fill, both ``signoff run``
 and the project's checks. It also streamed the plane's and the chip's GDS again (the same layout with a new
-header date), before the plane's sign-off hashed the plane's file. Before the chip's sign-off began, a preview of its timing checks on the ECO's
-database (``--only clocks,slack,electrical,gatesim``) brought the pending rows up to date (commit 24c62c1).
-The run ended at 05:47 with the summary failing on the chip.
+header date), before the plane's sign-off hashed the plane's file. Before the chip's sign-off began, a
+preview of its timing checks on the ECO's database (``--only clocks,slack,electrical,gatesim``) brought the
+pending rows up to date (commit 24c62c1). The run ended at 05:47 with the summary failing on the chip.
 
 .. list-table::
    :header-rows: 1
