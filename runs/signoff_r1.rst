@@ -96,7 +96,9 @@ The new misses have three causes, each fixed in commit 49aabe3:
 The Metal2 spacing marker at (1711.30, 1601.27) is a notch in one net (``u_port_east.u_store.words[7][4]``)
 that no ECO change touched, so it is most likely a dropped patch too. On the two-round copy, whose ECO wrote
 its database before extracting, sign-off's routing check found neither minimum-area nor spacing markers: only
-``top_layer`` failed, as it does in ``signoff/pending``.
+``top_layer`` failed, as it does in ``signoff/pending``. The kit's deck on that copy, sealed and filled, found
+no M2.b marker and met density. It did report the kit SRAM's 8,192 off-grid Metal1 pins, because the copy's
+folder held no passing plane run for the plane's GDS, so the plane was checked inside (74 minutes).
 
 None of these fixes has had a whole run. The next whole run at 49aabe3 or later decides them.
 

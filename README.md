@@ -68,7 +68,8 @@ What is open (`runs/signoff_r1.rst` gives each cause):
   parasitics check. A whole run of that commit is still to come, so `signoff/pending` now lists only what
   those trials did not clear.
 - R1's one Metal2 spacing marker (M2.b, at 1711.30, 1601.27 um) is a notch in a net that the ECO did not
-  touch, most likely another dropped patch: sign-off's routing check of the two-round copy found none.
+  touch, most likely another dropped patch: neither sign-off's routing check nor the kit's deck found it on
+  the two-round copy.
 - The specification's top signal layer (Metal5) fails at the pad ring, where the 52 signal pads' nets
   reach the kit's bond pads on TopMetal2. That limit misstates the requirement for the pads and stands in
   `signoff/pending`.
