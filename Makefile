@@ -24,10 +24,12 @@ bench:
 include flow/flow.mk
 
 # Sign-off of every level from the sources: the flow to GDS, the sign-off command at each level, then the
-# project's own checks on the same databases. Every check runs; the summary fails if any did not pass.
+# project's own checks on the same databases. Every check runs; the summary fails if any did not pass. The strict
+# antenna deck takes about half an hour and runs beside the sign-off command.
 CHECKS = build/signoff/checks
-OWN_CHECKS = flat_timing pinout clock_report scan_shift four_state current_density utilization \
-  $(addsuffix _self_test,flat_timing pinout clock_report scan_shift four_state current_density utilization)
+OWN_CHECKS = flat_timing pinout clock_report scan_shift four_state current_density utilization antenna_strict \
+  $(addsuffix _self_test,flat_timing pinout clock_report scan_shift four_state current_density utilization \
+  antenna_strict)
 COMMIT = $(shell git rev-parse --short HEAD)
 RECORD = scripts/record_check.sh $(CHECKS)
 
@@ -36,8 +38,10 @@ RECORD = scripts/record_check.sh $(CHECKS)
 signoff:
 	rm -rf $(CHECKS)
 	$(MAKE) --no-print-directory plane-final plane-views chip-final chip-eco chip-sealed FLOW_CORES=$(JOBS)
-	$(RECORD) plane $(SIGNOFF) run signoff/plane.toml -j $(JOBS)
-	$(RECORD) chip $(SIGNOFF) run signoff/chip.toml -j $(JOBS)
+	$(RECORD) antenna_strict $(PYTHON) scripts/antenna_strict.py --threads 2 --out build/signoff/antenna_strict & \
+	$(RECORD) plane $(SIGNOFF) run signoff/plane.toml -j $(JOBS); \
+	$(RECORD) chip $(SIGNOFF) run signoff/chip.toml -j $(JOBS); \
+	wait
 	$(MAKE) --no-print-directory signoff-checks
 	scripts/check_summary.sh $(CHECKS) $(words plane chip $(OWN_CHECKS))
 
@@ -56,6 +60,7 @@ signoff-checks:
 	$(RECORD) pinout_self_test $(PYTHON) scripts/pinout.py --self-test --commit test --timing build/signoff/flat_timing
 	$(RECORD) clock_report_self_test $(PYTHON) scripts/clock_report.py --self-test --out build/signoff/clock_report
 	$(RECORD) current_density_self_test $(PYTHON) scripts/current_density.py --self-test --out build/signoff/current_density
+	$(RECORD) antenna_strict_self_test $(PYTHON) scripts/antenna_strict.py --self-test
 	$(RECORD) utilization_self_test $(PYTHON) scripts/utilization.py --self-test --out build/signoff/utilization.txt
 
 clean:

@@ -81,6 +81,7 @@ export SHIFT_HOLD_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/chip/plane_antennas.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
