@@ -184,3 +184,11 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
        and a second round on a copy of R1's chip gave +0.197 ns. Holding the east storage at the east pads
        (trial C13) only moved the long wire to the read address. A copy of the read address in each port
        would shorten the path, but the RTL is frozen.
+   * - Sign-off's antenna check leaves out the inputs of the planes and of the output pads, whose LEFs give
+       no ``ANTENNAGATEAREA``, and the kit's antenna deck lets a diode that only a higher metal joins relax
+       every layer's limit. Run R1's chip had eight plane input-buffer gates over the ratio of 200 (224 to
+       1,059) on the top's wires into the plane pins.
+     - The chip's flow puts a diode beside each plane input before global routing, and
+       ``scripts/antenna_strict.py`` runs the kit's deck with a diode counted only from the layer that joins
+       it, on the chip's GDS in ``make signoff``. The row stays in ``signoff/pending``. Writing the
+       plane's input gate areas into its LEF would let sign-off see these nets, but is not done.

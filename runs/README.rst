@@ -146,10 +146,26 @@ Area is the die. The records below give the cause and fix of each.
      - 0
      - 0 (router); 1 (kit deck, M2.b); 9,731 minimum-area markers in sign-off's routing check
      - 8.983
+   * - R2
+     - both levels, ``make signoff`` from a clean clone of 5a4c31f
+     - GDS with seal ring and fill, two ECO rounds, ``signoff run`` at both levels, own checks
+     - +0.197 / 0 (sign-off, chip); +0.186 (plane)
+     - +0.099 (sign-off, chip); +0.033 (plane)
+     - 0
+     - 0 (router), 0 (kit deck); 70 markers on eight plane input gates in the strict antenna deck
+     - 8.983
+   * - A1
+     - chip, R2's clock-tree database with the plane input diodes of 0cdebf9
+     - GDS, before the ECO
+     - -0.37 (flow, before the ECO; R2 -0.33)
+     - not judged
+     - 0
+     - 0 (router); 0 markers in the strict antenna deck
+     - 8.983
 
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
-(C6 to C13 and the ECO trials), ``signoff_r1.rst`` (R1, with P5's plane), ``own_checks.rst`` (C10).
+(C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``own_checks.rst`` (C10).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
 ``chip_route.png`` (C4 routed) and ``chip_final.png`` (R1 after the ECO), each drawn by
 ``scripts/layout_picture.tcl``.

@@ -186,3 +186,21 @@ The read address comes from ``u_code_read``, which serves both code ports from t
 long wire only moved from the multiplexer's output to the address fan-out. C13 was not kept. A region on the
 strip (``odb::dbRegion``) stopped detailed placement (DPL-0036), since the code registers and their scan
 buffers, outside the group, also stand there.
+
+Antenna diodes at the plane inputs (A1)
+---------------------------------------
+
+The kit's antenna deck, changed so that a diode counts only from the layer that joins it to the gate
+(``scripts/antenna_strict.py``), ran on R1's routed chip in 26 minutes and found 70 markers on eight gates.
+All eight are input buffers inside the planes, on ``in_valid``, ``in_flush`` and ``test_mode``, whose
+cumulative ratios reached 224 to 1,059 against 200 from Metal3 up (the top's wire into the plane pin on
+Metal3 and Metal4, which the plane's own repair could not see). The same deck found nothing in R1's plane
+alone (4 minutes). Sign-off's ``antenna`` check passes the chip, since it leaves out macro inputs with no
+``ANTENNAGATEAREA``.
+
+A1 took R2's clock-tree database (``4_cts.odb``) through global and detailed routing, fill and GDS with
+``flow/chip/plane_antennas.tcl`` as the global route's first hook: an ``sg13g2_antennanp`` beside each of the
+300 plane input pins, then detailed placement (largest move 78 um, 0.5 um on average) and the supplies.
+The router's own antenna repair then added 166 diodes (R1: 178), detailed routing ended with 0 violations,
+and the flow's worst setup slack after routing was -0.37 ns against R2's -0.33 ns (both before the ECO).
+The changed deck found no marker in A1's GDS (``antenna strict: PASS 0 markers``, 24 minutes).
