@@ -162,10 +162,18 @@ Area is the die. The records below give the cause and fix of each.
      - 0
      - 0 (router); 0 markers in the strict antenna deck
      - 8.983
+   * - R3
+     - both levels, ``make signoff`` from a clean clone of 0cdebf9
+     - GDS with seal ring and fill, ECO (one round changed cells), ``signoff run`` at both levels, own checks
+     - +0.150 / 0 (sign-off, chip); +0.186 (plane)
+     - +0.103 (sign-off, chip); +0.033 (plane)
+     - 0
+     - 0 (router), 0 (kit deck), 0 in the strict antenna deck
+     - 8.983
 
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
-(C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``own_checks.rst`` (C10).
+(C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``own_checks.rst`` (C10).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
-``chip_route.png`` (C4 routed) and ``chip_final.png`` (R1 after the ECO), each drawn by
+``chip_route.png`` (C4 routed) and ``chip_final.png`` (R3 after the ECO), each drawn by
 ``scripts/layout_picture.tcl``.
