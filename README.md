@@ -47,7 +47,7 @@ flow's own extraction, not from sign-off.
 | Current density | within the technology LEF's limits | worst 0.731 of the limit (a Metal1 rail end of `VSS` at the core's east edge) | R3 |
 | Antennas | the kit's rules | sign-off's check passes, but leaves out the planes' and output pads' inputs; the kit's deck with a diode counted only from its layer finds 0 markers in the chip's GDS (`scripts/antenna_strict.py`) | R3 |
 | DRC | none, density after fill | plane 0; chip 0, density passes after fill | R3 |
-| CI | well inside 180 minutes, aim 20 | CI_FIGURES | CI |
+| CI | well inside 180 minutes, aim 20 | 18.3 minutes for `.ci/run` on a clean checkout of d3e5147, with an empty HOME, beside another run; later commits change only documents | CI |
 | Die | square, about 2.85 mm | 2.997 mm (the kit's bond pads sit outside the pad cells) | R3 |
 
 The chip is not signed off: its sign-off verdict is SIGNOFF OPEN, not PASS.
