@@ -83,6 +83,8 @@ plane-final: $(SRAM_LIBS) $(FLOW_WORK)/plane/sources
 
 # Plane views for the chip, from the routed plane, one corner a session. The early check of CI takes them from
 # the placed plane instead, in a folder of their own.
+# OpenROAD writes the abstract without antenna figures, so the chip's antenna check and repair would count no
+# gate behind a plane input. lef_antenna.py adds each pin's gate or diffusion area from the plane's netlist.
 PLANE_VIEW_SOURCE ?= 6_final
 PLANE_VIEWS = $(FLOW_WORK)/plane/$(if $(filter 6_final,$(PLANE_VIEW_SOURCE)),views,views_$(PLANE_VIEW_SOURCE))
 VIEW_LIBS_slow = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/$(SRAM)_slow_1p08V_125C.lib
@@ -103,6 +105,11 @@ $(PLANE_VIEWS)/ret_plane_%.lib: $(PLANE_RESULTS)/$(PLANE_VIEW_SOURCE).odb
 	$(if $(filter slow,$*),VIEW_LEF=$(PLANE_VIEWS)/ret_plane.lef) \
 	$(OPENROAD_RUN) $(PROJECT_ROOT)/flow/common/write_views.tcl > $(PLANE_VIEWS)/ret_plane_$*.log 2>&1 \
 	  || { tail -20 $(PLANE_VIEWS)/ret_plane_$*.log; exit 1; }
+	@$(if $(filter slow,$*),echo "plane-views: adding antenna areas to $(PLANE_VIEWS)/ret_plane.lef")
+	$(if $(filter slow,$*),TECH_LEF=$(KIT)/lef/sg13g2_tech.lef VIEW_ODB=$< VIEW_LEF=$(PLANE_VIEWS)/ret_plane.lef \
+	  openroad -python -no_init -no_splash -threads 1 -exit $(PROJECT_ROOT)/flow/common/lef_antenna.py \
+	  >> $(PLANE_VIEWS)/ret_plane_$*.log 2>&1 \
+	  || { tail -20 $(PLANE_VIEWS)/ret_plane_$*.log; rm -f $@ $(PLANE_VIEWS)/ret_plane.lef; exit 1; })
 
 $(PLANE_VIEWS)/ret_plane.lef: $(PLANE_VIEWS)/ret_plane_slow.lib
 

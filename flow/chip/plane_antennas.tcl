@@ -1,11 +1,12 @@
 # Antenna diodes at the planes' inputs
 
-# The plane's abstract carries no antenna figures, so the router's antenna check counts no gate behind a plane
-# input pin and repairs nothing there. Inside the plane, each input pin drives an input buffer's gate, and the
-# top's wire to the pin charges that gate while it is built. The kit's antenna deck, with a diode counted only
-# where it joins the net at or below the layer being judged, found eight such gates over the ratio of 200 in
-# run R1's chip (in_valid, in_flush and test_mode). Put an antenna diode beside each plane input pin before
-# global routing, so that the router joins it to the net near the pin.
+# Inside the plane, each input pin drives an input buffer's gate, and the top's wire to the pin charges that gate
+# while it is built. The plane's abstract gives each input's gate area (flow/common/lef_antenna.py), so the
+# router's antenna check and sign-off judge these nets. A development build without diodes, routed before that, had 11 nets over the
+# ratio of 200 on that data (test_mode at 1,034), and the kit's antenna deck, with a diode counted only where it
+# joins the net at or below the layer being judged, found eight in run R1's chip. Put an antenna diode beside
+# each plane input pin before global routing, so that the router joins it to the net near the pin and the
+# antenna repair has little left to do.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 if {$diode_master eq "NULL"} {
