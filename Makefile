@@ -28,8 +28,8 @@ include flow/flow.mk
 # antenna deck takes about half an hour and runs beside the sign-off command.
 CHECKS = build/signoff/checks
 OWN_CHECKS = flat_timing pinout clock_report scan_shift four_state current_density utilization antenna_strict \
-  $(addsuffix _self_test,flat_timing pinout clock_report scan_shift four_state current_density utilization \
-  antenna_strict)
+  signal_layers $(addsuffix _self_test,flat_timing pinout clock_report scan_shift four_state current_density \
+  utilization antenna_strict signal_layers)
 COMMIT = $(shell git rev-parse --short HEAD)
 RECORD = scripts/record_check.sh $(CHECKS)
 
@@ -54,6 +54,7 @@ signoff-checks:
 	$(RECORD) current_density $(PYTHON) scripts/current_density.py --jobs 4 --out build/signoff/current_density \
 	  --report build/signoff/current_density/report.txt
 	$(RECORD) utilization $(PYTHON) scripts/utilization.py --out build/signoff/utilization.txt
+	$(RECORD) signal_layers $(PYTHON) scripts/signal_layers.py --out build/signoff/signal_layers.txt
 	$(RECORD) scan_shift_self_test $(PYTHON) scripts/scan_shift.py --self-test --out build/signoff/scan_shift
 	$(RECORD) four_state_self_test $(PYTHON) scripts/four_state.py --self-test --out build/signoff/four_state
 	$(RECORD) flat_timing_self_test $(PYTHON) scripts/flat_timing.py --self-test --out build/signoff/flat_timing
@@ -62,6 +63,8 @@ signoff-checks:
 	$(RECORD) current_density_self_test $(PYTHON) scripts/current_density.py --self-test --out build/signoff/current_density
 	$(RECORD) antenna_strict_self_test $(PYTHON) scripts/antenna_strict.py --self-test
 	$(RECORD) utilization_self_test $(PYTHON) scripts/utilization.py --self-test --out build/signoff/utilization.txt
+	$(RECORD) signal_layers_self_test $(PYTHON) scripts/signal_layers.py --self-test \
+	  --out build/signoff/signal_layers_self_test.txt
 
 clean:
 	rm -rf build/flow build/signoff
