@@ -66,5 +66,13 @@ signoff-checks:
 	$(RECORD) signal_layers_self_test $(PYTHON) scripts/signal_layers.py --self-test \
 	  --out build/signoff/signal_layers_self_test.txt
 
+# Hand-off views of both levels from their signed-off databases and sign-off's parasitics, read back in fresh
+# sessions. Nothing is rebuilt.
+.PHONY: views
+
+views:
+	$(PYTHON) scripts/views.py --commit $(COMMIT) --threads 2
+	$(PYTHON) scripts/views.py --self-test --threads 2
+
 clean:
 	rm -rf build/flow build/signoff

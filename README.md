@@ -56,8 +56,9 @@ What is closed: the specification, the reference model and its cases, the full R
 `REACH` 48 (frozen at c7d9b69), the testbench, bench, coverage and mutants at both levels, the constraints
 by mode, both levels through GDS, the chip's timing ECO, seal ring and fill, the plane with SIGNOFF PASS,
 every chip check of sign-off but `routing`'s top-layer item, the project's own checks in `make signoff` (flat timing,
-pinout table, clock arrivals, scan shift, four-state reset, current density, utilization and the strict
-antenna deck, each with a self-test that fails on a bad input), and CI.
+pinout table, clock arrivals, scan shift, four-state reset, current density, utilization, the strict
+antenna deck and the chip's signal layers (not yet run in `make signoff`), each with a self-test that fails on
+a bad input), and CI.
 
 What is open (`signoff/pending` gives each figure and cause):
 - The specification's top signal layer (Metal5) fails at the pad ring, where the 52 signal pads' nets
@@ -94,6 +95,7 @@ KLayout and Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Build outputs go to
 | `make chip-sealed` | the ECO's GDS with the kit's seal ring and fill (`eco/6_final_sealed.gds`) |
 | `make signoff` | every level from the sources to GDS, `signoff run` at each level, then the project's own checks; the summary is in `build/signoff/checks/summary.txt` and fails unless every check passed |
 | `make signoff-checks` | the project's own checks alone, on the databases already built |
+| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlist, sign-off's SPEF, SDC by mode, with a manifest), each read back in a fresh session |
 | `make plane-timing`, `make chip-timing` | timing summary of a stage (`REPORT_STAGE=4_cts`) |
 | `make chip-forwarded` | the codes against `FCLK0` and `FCLK1`, one corner a session |
 
