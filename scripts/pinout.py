@@ -9,6 +9,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import textwrap
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHIP_ODB = "build/flow/chip/results/ihp-sg13g2/chip/eco/6_final.odb"
@@ -43,6 +44,15 @@ INTERFACES = [
     ("SCAN_*", "scan"),
 ]
 SCAN_PORTS = ["TEST_MODE", "SCAN_EN", "SCAN_IN*", "SCAN_OUT*"]
+
+# Package: an 80-lead LQFP, 20 leads a side, with the die's north toward leads 61 to 80.
+# Sides in lead order, each with the sign that orders its pad positions like its lead numbers, so that lead 1 is
+# the north end of the west side and the numbers run counter-clockwise seen from the top.
+LEADS_PER_SIDE = 20
+LEAD_SIDES = [("West", -1, "north to south"), ("South", 1, "west to east"), ("East", 1, "south to north"),
+              ("North", -1, "east to west")]
+CORNERS_OF_SIDE = {"West": ("north-west", "south-west"), "South": ("south-west", "south-east"),
+                   "East": ("south-east", "north-east"), "North": ("north-east", "north-west")}
 
 PAD_DUMP = r"""
 read_db $::env(PINOUT_ODB)
@@ -295,19 +305,23 @@ def interface_of(port):
     raise PinoutError(f"{port} belongs to no interface")
 
 
-def build_rows(pads, constraints, tables):
-    ports = {pad["port"]: pad["direction"] for pad in pads if pad["direction"] in ("input", "output")}
+def signal_ports(pads):
+    return {pad["port"]: pad["direction"] for pad in pads if pad["direction"] in ("input", "output")}
+
+
+def build_rows(pads, facts, tables, bonded):
+    ports = signal_ports(pads)
     for name, table in tables.items():
         extra = sorted(set(table) - set(ports))
         if extra:
             raise PinoutError(f"the {name} slack table names ports without a pad: {', '.join(extra)}")
-    facts = {mode: read_constraints(path, ports) for mode, path in constraints.items()}
     rows = []
     scan_rows = []
     for index, pad in enumerate(pads):
         port = pad["port"]
         side_index = sum(1 for other in pads[:index] if other["side"] == pad["side"]) + 1
-        common = [pad["instance"], port, f"{pad['side']} {side_index}", f"{pad['position']:.1f}", pad["cell"],
+        lead = ", ".join(str(number) for number in bonded[pad["instance"]])
+        common = [pad["instance"], port, f"{pad['side']} {side_index}", lead, f"{pad['position']:.1f}", pad["cell"],
                   pad["direction"]]
         if pad["direction"] == "supply":
             rows.append(common + [SUPPLY_INTERFACES[port], "-", "-", "-", "-", "-"])
@@ -328,6 +342,104 @@ def build_rows(pads, constraints, tables):
     return rows, scan_rows
 
 
+# Leads of the package
+
+# Outputs at this board load switch enough charge at once to earn their side's I/O supply a second bond
+HEAVY_LOAD = 10.0
+
+
+def pad_name(pad):
+    return f"{pad['port']} ({pad['instance']})"
+
+
+def side_pads(pads, side, sign):
+    return sorted((pad for pad in pads if pad["side"] == side), key=lambda pad: sign * pad["position"])
+
+
+def lead_side(lead):
+    return LEAD_SIDES[(lead - 1) // LEADS_PER_SIDE][0]
+
+
+def second_bond(ordered, facts):
+    heavy = [pad for pad in ordered
+             if pad["direction"] == "output" and facts[pad["port"]].get("load", 0.0) >= HEAVY_LOAD]
+    counts = {kind: sum(1 for pad in ordered if pad["port"] == kind) for kind in ("IOVSS", "IOVDD")}
+    present = [kind for kind in counts if counts[kind]]
+    if not heavy or not present:
+        return None, ""
+
+    # Take the scarcer I/O supply, ground on a tie, and its pad nearest the middle of the loaded outputs
+    kind = min(present, key=lambda name: counts[name])
+    other = "IOVDD" if kind == "IOVSS" else "IOVSS"
+    middle = sum(pad["position"] for pad in heavy) / len(heavy)
+    pad = min((pad for pad in ordered if pad["port"] == kind), key=lambda pad: abs(pad["position"] - middle))
+    edges = ("falling", "rising") if kind == "IOVSS" else ("rising", "falling")
+    plural = {kind: "pad" if counts[kind] == 1 else "pads", other: "pad" if counts[other] == 1 else "pads"}
+    reason = (f"{len(heavy)} outputs on this side drive {HEAVY_LOAD:g} pF, and their {edges[0]} edges draw on "
+              f"{counts[kind]} {kind} {plural[kind]} against {counts[other]} {other} {plural[other]} for the "
+              f"{edges[1]} edges")
+    return pad, reason
+
+
+def assign_leads(pads, facts):
+    leads = {}
+    for index, (side, sign, _) in enumerate(LEAD_SIDES):
+        ordered = side_pads(pads, side, sign)
+        if len(ordered) > LEADS_PER_SIDE:
+            raise PinoutError(f"the {side.lower()} side has {len(ordered)} pads for {LEADS_PER_SIDE} leads")
+        doubled, reason = second_bond(ordered, facts)
+        if doubled is not None and len(ordered) == LEADS_PER_SIDE:
+            doubled = None
+
+        # Lay the pads in lead order, with the spare leads split between the side's two corners
+        spare = LEADS_PER_SIDE - len(ordered) - (doubled is not None)
+        start = (spare + 1) // 2
+        corners = CORNERS_OF_SIDE[side]
+        sequence = [{"pad": None, "use": "no connection", "reason": f"spare lead at the {corners[0]} corner"}] * start
+        for pad in ordered:
+            sequence.append({"pad": pad})
+            if pad is doubled:
+                sequence.append({"pad": pad, "use": f"{pad['port']}, second bond of {pad['instance']}",
+                                 "reason": reason})
+        sequence += [{"pad": None, "use": "no connection",
+                      "reason": f"spare lead at the {corners[1]} corner"}] * (spare - start)
+        for offset, entry in enumerate(sequence):
+            leads[index * LEADS_PER_SIDE + 1 + offset] = dict(entry)
+    return leads
+
+
+def check_leads(pads, leads):
+    count = LEADS_PER_SIDE * len(LEAD_SIDES)
+    if sorted(leads) != list(range(1, count + 1)):
+        raise PinoutError(f"the lead assignment does not cover leads 1 to {count} exactly once")
+
+    # Every bond stays on its pad's side
+    bonded = {}
+    for lead in sorted(leads):
+        pad = leads[lead]["pad"]
+        if pad is None:
+            continue
+        if lead_side(lead) != pad["side"]:
+            raise PinoutError(f"side mismatch: {pad_name(pad)} on the {pad['side'].lower()} side is bonded to "
+                              f"lead {lead} on the {lead_side(lead).lower()} side")
+        bonded.setdefault(pad["instance"], []).append(lead)
+
+    # Lead numbers follow the pads' order from the database, or two wires cross
+    for side, sign, _ in LEAD_SIDES:
+        previous = None
+        for pad in side_pads(pads, side, sign):
+            numbers = bonded.get(pad["instance"])
+            if not numbers:
+                raise PinoutError(f"{pad_name(pad)} has no lead")
+            if len(numbers) > 1 and pad["direction"] != "supply":
+                raise PinoutError(f"signal pad {pad_name(pad)} has {len(numbers)} leads")
+            if previous and min(numbers) < max(previous[1]):
+                raise PinoutError(f"crossing: the bond wires of {pad_name(previous[0])} to lead {max(previous[1])} "
+                                  f"and {pad_name(pad)} to lead {min(numbers)} cross on the {side.lower()} side")
+            previous = (pad, numbers)
+    return bonded
+
+
 # Document
 
 def list_table(header, rows, widths=None):
@@ -341,18 +453,36 @@ def list_table(header, rows, widths=None):
     return lines
 
 
-def write_document(path, arguments, die, pads, rows, scan_rows, sources):
+def lead_label(leads, lead):
+    count = len(leads)
+    lead = (lead - 1) % count + 1
+    pad = leads[lead]["pad"]
+    return f"{lead} ({pad['port'] if pad is not None else 'no connection'})"
+
+
+def write_document(path, arguments, die, pads, rows, scan_rows, leads, sources):
     signal_count = sum(1 for pad in pads if pad["direction"] in ("input", "output"))
     supply_count = len(pads) - signal_count
     lines = [f".. Generated by scripts/pinout.py at commit {arguments.commit} from:"]
     lines += [f"   {source}" for source in sources]
     lines += ["   Run the script again rather than editing this file.", ""]
     lines += ["Pinout", "======", ""]
+    ranges = [f"{index * LEADS_PER_SIDE + 1} to {(index + 1) * LEADS_PER_SIDE} on the {side.lower()} side from {run}"
+              for index, (side, _, run) in enumerate(LEAD_SIDES)]
     lines += [
         f"The die is {die[2] - die[0]:.2f} um square and carries {len(pads)} pads, {signal_count} for signals and "
         f"{supply_count} for supplies.",
         "Each side is listed from its first corner, the west and east sides from south to north and the north and",
         "south sides from west to east. The position is the pad's center in um from that corner of the die.",
+        "",
+    ]
+    lines += textwrap.wrap(
+        f"The die is bonded face up into an {len(leads)}-lead LQFP with {LEADS_PER_SIDE} leads a side, each side of "
+        "the die facing the package side of the same name. Lead 1 is the north end of the west side, at the "
+        "north-west corner, and the leads are numbered counter-clockwise seen from the top: "
+        f"{', '.join(ranges[:-1])}, and {ranges[-1]}. Every pad is bonded to leads of its own side in the pads' "
+        "order, so that no two bond wires cross.", 110)
+    lines += [
         "",
         "The budget is the one that the functional constraints apply at the pad. A slack is the worst, in ns, of",
         "the paths that start or end at the port in flat timing of the routed chip with the flow's extracted",
@@ -362,9 +492,24 @@ def write_document(path, arguments, die, pads, rows, scan_rows, sources):
         "negative slack is a miss that you must close before the chip is signed off.",
         "",
     ]
-    header = ["Pad", "Port", "Side", "Position", "Cell", "Dir", "Interface", "Budget", "Setup slow", "Hold slow",
-              "Setup fast", "Hold fast"]
+    header = ["Pad", "Port", "Side", "Lead", "Position", "Cell", "Dir", "Interface", "Budget", "Setup slow",
+              "Hold slow", "Setup fast", "Hold fast"]
     lines += list_table(header, rows)
+
+    # Leads that are not the first bond of a pad
+    spare_rows = []
+    for lead, entry in sorted(leads.items()):
+        if "use" in entry:
+            spare_rows.append([str(lead), lead_side(lead), entry["use"],
+                               f"{lead_label(leads, lead - 1)} and {lead_label(leads, lead + 1)}", entry["reason"]])
+    lines += ["", "Spare leads", "-----------", ""]
+    lines += textwrap.wrap(
+        f"The package has {len(leads)} leads for {len(pads)} pads. A side with fewer pads than leads leaves its "
+        "spare leads unconnected at its corners, so that the bonded leads stay opposite their pads. On a side whose "
+        f"outputs drive {HEAVY_LOAD:g} pF, the I/O supply with fewer pads first takes a second bond on the lead "
+        "beside its first one.", 110)
+    lines += [""]
+    lines += list_table(["Lead", "Side", "Use", "Between", "Reason"], spare_rows)
     lines += ["", "Scan shift", "----------", ""]
     lines += [
         "The scan pads carry their test traffic in the shift mode, where the tester's budgets and these slacks apply.",
@@ -392,10 +537,16 @@ def generate(arguments):
     say(f"pinout: {len(pads)} pads")
     if arguments.pads and len(pads) != arguments.pads:
         raise PinoutError(f"the database holds {len(pads)} pads, not {arguments.pads}")
-    rows, scan_rows = build_rows(pads, constraints, tables)
+    facts = {mode: read_constraints(path, signal_ports(pads)) for mode, path in constraints.items()}
+    leads = assign_leads(pads, facts["func"])
+    bonded = check_leads(pads, leads)
+    unconnected = sum(1 for entry in leads.values() if entry["pad"] is None)
+    say(f"pinout: {len(leads)} leads, {unconnected} unconnected, {len(leads) - unconnected - len(pads)} second bonds, "
+        "no crossing")
+    rows, scan_rows = build_rows(pads, facts, tables, bonded)
     sources = [os.path.relpath(path, ROOT) for path in
                [os.path.abspath(arguments.odb)] + slack_paths + list(constraints.values())]
-    write_document(arguments.output, arguments, die, pads, rows, scan_rows, sources)
+    write_document(arguments.output, arguments, die, pads, rows, scan_rows, leads, sources)
     say(f"pinout: wrote {os.path.relpath(os.path.abspath(arguments.output), ROOT)} with {len(rows)} pads")
 
 
@@ -444,6 +595,49 @@ def self_test(arguments):
     blank = copy_tables("blank_setup", lambda lines: [
         re.sub(r"^(CODE_K\[3\]\t\w+\t\w+\t)\S+", r"\1none", line) for line in lines])
     expect_failure("a pad with no setup figure", blank, "CODE_K[3] has no setup slack at func_fast")
+
+    # Build the real lead assignment, which must pass
+    say("self-test: the lead assignment from the database")
+    try:
+        _, pads = parse_pads(dump_pads(os.path.abspath(arguments.odb), arguments.openroad))
+        constraints = os.path.join(ROOT, "constraints", "chip_func.sdc")
+        leads = assign_leads(pads, read_constraints(constraints, signal_ports(pads)))
+        check_leads(pads, leads)
+        say("self-test: PASS the lead assignment from the database has no crossing")
+    except PinoutError as error:
+        say(f"self-test: FAIL the lead assignment from the database was refused: {error}")
+        say("self-test: FAIL")
+        return 1
+
+    def expect_lead_failure(label, edit, expected):
+        nonlocal passed
+        say(f"self-test: {label}")
+        case = {lead: dict(entry) for lead, entry in leads.items()}
+        edit(case)
+        try:
+            check_leads(pads, case)
+        except PinoutError as error:
+            if expected in str(error):
+                say(f"self-test: PASS {label} was refused: {error}")
+                return
+            say(f"self-test: FAIL {label} was refused for another reason: {error}")
+        else:
+            say(f"self-test: FAIL {label} was accepted")
+        passed = False
+
+    # Swap the first two signal leads of the east side, then move the west side's last pad onto lead 21
+    east = [lead for lead in sorted(leads) if lead_side(lead) == "East" and leads[lead]["pad"] is not None
+            and leads[lead]["pad"]["direction"] != "supply"][:2]
+
+    def swap(case):
+        case[east[0]], case[east[1]] = case[east[1]], case[east[0]]
+
+    def move(case):
+        case[LEADS_PER_SIDE + 1] = case[LEADS_PER_SIDE]
+        case[LEADS_PER_SIDE] = {"pad": None, "use": "no connection", "reason": "self-test"}
+
+    expect_lead_failure(f"two east pads on swapped leads {east[0]} and {east[1]}", swap, "crossing:")
+    expect_lead_failure(f"a west pad on lead {LEADS_PER_SIDE + 1}", move, "side mismatch:")
     say("self-test: PASS" if passed else "self-test: FAIL")
     return 0 if passed else 1
 
@@ -456,7 +650,8 @@ def main(argv):
     parser.add_argument("--output", default=os.path.join(ROOT, "doc", "pinout.rst"))
     parser.add_argument("--pads", type=int, default=70, help="pads expected in the ring (0 to skip)")
     parser.add_argument("--openroad", default="openroad")
-    parser.add_argument("--self-test", action="store_true", help="check that missing figures stop the table")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check that missing figures and crossed bonds stop the table")
     arguments = parser.parse_args(argv)
     if arguments.self_test:
         return self_test(arguments)
