@@ -243,26 +243,62 @@ Sizes and margins
 Floorplan
 ---------
 
-The die is square, 2,997.12 um on a side: a 70 um seal-ring margin, 70 um bond pads outside the pad cells,
-the 180 um pad ring, a 42.88 um band for the TopMetal2 core ring and a core of 2,271.36 um. The plan's
-2,850 um left out the bond pads, which the kit places outside its pad cells. Each side has room for 29 pads
-of 80 um between the corners, and uses at most 19.
+The die is square, 2,943.36 um on a side: a 70 um seal-ring margin, 70 um bond pads outside the pad cells,
+the 180 um pad ring, a 42.88 um band for the TopMetal2 core ring and a core of 2,217.6 um (660 steps of
+3.36 um, which both cell pitches divide). Each side has room for 28 pads of 80 um between the corners, and
+uses at most 19.
 
-A plane is 800 um wide and 1,013 um tall. One SRAM lies along the top edge with its pins facing down and
-the other along the bottom edge, mirrored, with its pins facing up. The logic band between them, about
-340 um tall, holds the read-data flops along both pin rows, the window in the middle, and the run
-measurement and interpolator toward the west edge, where all signal pins sit. The plane routes signals on
-Metal2 to Metal4. Its Metal5 straps block Metal5 in its abstract, so the top's nets run in the channels
-between planes.
+A plane is 800 um wide and 933.66 um tall (247 rows). One SRAM lies along the top edge with its pins facing
+down and the other along the bottom edge, mirrored, with its pins facing up. The logic band between them,
+253.18 um tall, holds the read-data flops along both pin rows, the window in the middle, and the run
+measurement and interpolator toward the west edge, where all signal pins sit. The band's height follows from
+what it holds:
+
+- The west pin column: 83 signal pins in five groups, six Metal3 tracks (2.52 um) apart with one gap between
+  groups, span 219 um, which the band holds with room for the pins' first buffers above and below.
+- Density: the plane's cells after the tree and repair take about 98,900 um2 (run R3's plane), 49% of an
+  800 x 253 um band. Each SRAM's 350 signal pins (208 in use, the rest tied) leave from the band's long
+  edge, so the band routes along its length; at 49% the placed plane's global route uses 49% of Metal2,
+  28% of Metal3 and 5% of Metal4 with no overflow (development build at this outline, before the run that
+  closes it). The earlier 332.56 um band ran at 37% density and 41% of Metal2.
+
+The plane routes signals on Metal2 to Metal4. Its Metal5 straps block Metal5 in its abstract, so the top's
+nets run in the channels between planes.
 
 The four planes stand in a two-by-two array in one orientation, C at the south-east, M at the north-east,
-Y at the north-west and K at the south-west, with a 100 um channel between rows and a 120 um channel
-between columns. Two planes and the row channel take 2,126 um of the 2,270 um core height, which leaves
-about 144 um for the north code port. The floorplan script checks this fit first. A 450 um strip along the
-west edge holds the video capture against its pads, the input FIFO, the dispatcher, the SPI port and
-registers, and reset and test control. The code ports hold the output FIFO storage and the code registers
-beside the east and north code pads. K is the far plane, and its codes run to the north port through the
-central channel with one register stage at the top, like every other plane's.
+Y at the north-west and K at the south-west. The widths and heights across the core add up as follows
+(``flow/chip/fit.tcl`` checks both sums before the planes are placed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Across
+     - Parts
+     - Sum (um)
+   * - Width
+     - west strip 300, plane 800, column channel 212, plane 800, east code port 105.6
+     - 2,217.6
+   * - Height
+     - plane 933.66, row channel 150, plane 933.66, north code port 200.28
+     - 2,217.6
+
+Every plane's signal pins face west. The west planes' pins face the west strip, and the east planes' pins
+face the column channel, where the top's registers and repair buffers for C and M sit. The column channel
+is 212 um so that the distance between plane columns (1,012 um) is eleven steps of the 92 um TopMetal1 strap
+pitch, and the top's straps continue the planes' own; the next width that keeps the pitch, 120 um, would
+leave the channel narrower than the west strip's share of the same logic. The row channel takes 150 um of
+the 250 um that the height leaves, for the K plane's codes on their way to the north port and the nets that
+cross between rows; the north port keeps the other 100 um above its own 100 um depth.
+
+The west strip holds the video capture against its pads, the input FIFO, the dispatcher, the SPI port and
+registers, and reset and test control. These take about 128,000 um2 of synthesized cells (input FIFO 40,300,
+registers 41,700, their shared logic and the dispatcher, SPI, capture and code writer; placed areas of run
+R3), and about 155,000 um2 once the tree and repair add their 15 to 20%. At the 35% density at which the
+top's logic routed in R3's channels, that is a 200 um strip; 300 um is what the width leaves after the
+planes, the column channel and the east port's 100 um depth, and it keeps room for the fan-in of the 19 west
+pads. The code ports hold the output FIFO storage and the code registers beside the east and north code
+pads. K is the far plane, and its codes run to the north port through the central channel with one register
+stage at the top, like every other plane's.
 
 RTL freeze and outline
 ----------------------
@@ -297,12 +333,12 @@ core. The figures below come from the frozen RTL.
      -
      - 2,555,797
 
-At 52% these need a square core of 2,217 um. The core is 2,271.36 um (362.88 to 2,634.24 um), so the
-measured utilization is 49.5% (``scripts/utilization.py`` in run R1). The core is not shrunk to the 52% outline, because the plane array alone
-needs 2,270 um across (the 450 um west strip, two planes of 800 um, the 120 um column channel and the 100 um
-east code port) and 2,226 um up (two planes of 1,013.04 um, the 100 um row channel and the 100 um north code
-port). The die is 2,997.12 um square: the core plus 362.88 um on each side for the core ring, the pad ring,
-the bond pads and the seal-ring margin.
+At the statement of work's 52% these need a core of 2,555,797 / 0.52 = 4,915,000 um2, a square of 2,217 um.
+The core is 2,217.6 um (362.88 to 2,580.48 um), 4,917,750 um2, so the synthesized utilization is 51.97%
+(``scripts/utilization.py`` in run R4). The die is 2,943.36 um square, 8,663,368 um2: the core plus
+362.88 um on each side for the core ring, the pad ring, the bond pads and the seal-ring margin. Runs R1 to
+R3 used a 2,271.36 um core (49.5%), sized for a 1,013 um plane and a 450 um west strip that held little of
+the top's logic.
 
 Power
 -----

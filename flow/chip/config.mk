@@ -30,13 +30,15 @@ export CORNERS = slow fast
 export LIB_FILES = $(filter-out %/ret_plane_slow.lib,$(SLOW_LIB_FILES)) $(SRAM_LIB_DIR)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Floorplan
-# The core is 676 steps of 3.36 um (the cell pitches 0.48 and 0.42 both divide it), and the die adds
-# 42.88 um for the core ring, 180 um of pads, 70 um of bond pads and the 70 um seal-ring margin on each side.
-export DIE_AREA = 0 0 2997.12 2997.12
-export CORE_AREA = 362.88 362.88 2634.24 2634.24
-export WEST_STRIP = 450
-export PLANE_ROW_CHANNEL = 100
-export PLANE_COLUMN_CHANNEL = 120
+# The core is 660 steps of 3.36 um (the cell pitches 0.48 and 0.42 both divide it), which the synthesized cells
+# and SRAMs fill to 52%, and the die adds 42.88 um for the core ring, 180 um of pads, 70 um of bond pads and the
+# 70 um seal-ring margin on each side. The strip and channel widths are derived in doc/plan.rst ("Floorplan").
+# The column channel keeps 800 + 212 um between plane columns a multiple of the 92 um TopMetal1 strap pitch.
+export DIE_AREA = 0 0 2943.36 2943.36
+export CORE_AREA = 362.88 362.88 2580.48 2580.48
+export WEST_STRIP = 300
+export PLANE_ROW_CHANNEL = 150
+export PLANE_COLUMN_CHANNEL = 212
 export CODE_PORT_DEPTH = 100
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/chip/pre_floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/chip/pads.tcl

@@ -24,9 +24,11 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Floorplan
-# Rows stop one row short of the top and bottom edges, so that no rail or strap end crosses the outline.
-export DIE_AREA = 0 0 800 1013.04
-export CORE_AREA = 0 3.78 800 1009.26
+# The logic band between the SRAMs is 253.18 um, from the pin column and the band's cell density
+# (doc/plan.rst, "Plane"). Rows stop one row short of the top and bottom edges, so that no rail or strap end
+# crosses the outline.
+export DIE_AREA = 0 0 800 933.66
+export CORE_AREA = 0 3.78 800 929.88
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/plane/pins.tcl
@@ -54,8 +56,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(PROJECT_ROOT)/flow/plane/plane.sdc
-# Signoff's fast corner read 12 ps less hold than the flow's two-corner session
-export HOLD_SLACK_MARGIN = 0.1
+# Signoff's fast corner read 12 ps less hold than the flow's two-corner session, and at the 933.66 um outline
+# an SRAM address pin ended 4 ps short at the fast corner after routing with a margin of 0.1 ns
+export HOLD_SLACK_MARGIN = 0.15
 export TNS_END_PERCENT = 100
 
 # Routing

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails straight up to the TopMetal1 straps, which are the plane's supply pins
-# The 92 um pitch divides the 920 um between plane columns, so the top's straps line up with them.
+# The 92 um pitch divides the 1,012 um between plane columns, so the top's straps line up with them.
 define_pdn_grid -name plane -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid plane -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid plane -layer TopMetal1 -width 4.0 -spacing 42.0 -pitch 92.0 -offset 26.0

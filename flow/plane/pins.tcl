@@ -21,8 +21,8 @@ foreach group $groups {
   lappend order ""
 }
 
-# Centre the pins on the logic band, one per Metal3 row of tracks plus a gap between groups
-set pitch 3.78
+# Centre the pins on the logic band, six Metal3 tracks apart, with a gap between groups
+set pitch 2.52
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set span [expr {([llength $order] - 1) * $pitch}]
 set track 0.42
