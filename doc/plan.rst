@@ -185,6 +185,16 @@ The four functional clocks are asynchronous to each other. Every crossing is a F
 a two-flop synchronizer, and its constraint is ``set_max_delay -ignore_clock_latency`` with
 ``set_false_path -hold``.
 
+The ``CLK`` tree of the chip is balanced against the planes' own trees. A plane's flops sit behind its clock
+pin by the insertion delay that its timing view gives (about 1.8 ns at the slow corner), and the plane's port
+budgets assume that they are clocked with the top's registers at its pins. The tree builder leaves the
+planes' pins too late for that, so the flow takes them off its tree and feeds them from a repeated trunk of
+their own that starts at the ``CLK`` pad, delays the root of the top's register tree (and of the test clock
+muxes behind it) until the farthest plane is level with its port registers, and delays the branch of each
+plane that would still be early (``flow/chip/clock_balance.tcl``). Only ``CLK`` paths between the top and
+the planes see the added delay, since the crossings and the reset and status pins are constrained without
+clock latency.
+
 Resets and test
 ---------------
 

@@ -69,6 +69,11 @@ export CAP_MARGIN = 40
 # The code registers sit at their pads, hundreds of microns from the nearest leaf of the tree, so those leaf
 # wires get buffers near the registers before timing repair
 export CLOCK_LEAF_LIMIT = 300
+# The tree builder counts less of the planes' insertion delay than their views give: the planes' clock pins get
+# a trunk of their own from the clock pad, repeated every segment (flow/chip/clock_balance.tcl)
+export PLANE_CLOCK_BUFFER = sg13g2_buf_16
+export PLANE_CLOCK_SEGMENT = 300
+export PLANE_VIEWS
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -78,8 +83,9 @@ export FLOW_SDC = $(PROJECT_ROOT)/flow/chip/chip.sdc
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off read the output FIFO's read paths across the east port 0.7 ns slower than the flow's extraction
 export SETUP_SLACK_MARGIN = 0.6
-# Shift hold is repaired once on the placed tree and not again after routing, which cost a scan link 0.19 ns
-export SHIFT_HOLD_MARGIN = 0.3
+# Shift hold is repaired on the placed tree with a small margin, and the ECO repairs the rest on sign-off's
+# parasitics (at 0.3 ns this step put about 2,430 hold buffers into the top, most on paths that needed none)
+export SHIFT_HOLD_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # Routing

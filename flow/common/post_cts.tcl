@@ -12,6 +12,13 @@ if {[info exists ::env(CLOCK_LEAF_LIMIT)]} {
   estimate_parasitics -placement
 }
 
+# Balance the planes' clock pins against the top's port registers, where a level asks for it
+if {[info exists ::env(PLANE_CLOCK_BUFFER)]} {
+  source $::env(PROJECT_ROOT)/flow/chip/clock_balance.tcl
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
