@@ -26,6 +26,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -seq
 eco_place_changed
 eco_report "func, after repair, on sign-off's parasitics for unchanged nets"
 
+# Size up each core cell that drives more than its pin's limit on sign-off's parasitics, which the flow's
+# lighter extraction passed: in run R4 a register that feeds all four planes drove 312 fF against its 300 fF
+# limit. repair_design can't run here, since it estimates from global routes while they are incremental
+# (RSZ-0074). The pads' board-facing pins, whose load the delay tables hold, stay as they are.
+eco_size_overloaded
+eco_place_changed
+eco_report "func, after sizing the overloaded drivers"
+
 # Drop the wires of every net whose pins changed or moved in either session, so that they are routed again
 set block [ord::get_db_block]
 set moved [dict create]

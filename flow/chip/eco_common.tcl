@@ -71,3 +71,41 @@ proc eco_note_start {} {
     dict set ::eco_start [$inst getName] [[$inst getMaster] getName]
   }
 }
+
+# Size up the drivers of the pins that report_check_types lists over their capacitance limit
+proc eco_size_overloaded {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set sized 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+    set pin_object [sta::find_pin $pin]
+    if {$pin_object eq "NULL"} {
+      error "eco: no pin $pin, which report_check_types lists"
+    }
+    set cell_object [$pin_object instance]
+    set inst [sta::sta_to_db_inst $cell_object]
+    if {![[$inst getMaster] isCore]} continue
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+      error "eco: no drive strength in the name of $master at $pin"
+    }
+    set stronger ""
+    foreach candidate [lsort -integer -unique [lmap cell [get_lib_cells ${base}_*] {
+      expr {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> value] ? $value : [continue]}
+    }]] {
+      if {$candidate > $drive && $stronger eq ""} {
+        set stronger ${base}_$candidate
+      }
+    }
+    if {$stronger eq ""} {
+      error "eco: $pin is over its capacitance limit and $master has no stronger drive"
+    }
+    puts "eco: $pin over its capacitance limit, $name from $master to $stronger"
+    replace_cell $cell_object $stronger
+    incr sized
+  }
+  puts "eco: $sized drivers sized up for their loads"
+}
