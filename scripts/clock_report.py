@@ -519,7 +519,9 @@ def slow_clock_net(source, target, instance, ohms):
         handle.writelines(lines)
 
 
-SLOW_OHMS = 50000.0
+# Each resistor of the leaf net gets this value: with the code registers' leaf buffer beside them, 50 kohm
+# added only 0.45 ns against the 0.5 ns limit in run R4, so the fault is made ten times larger
+SLOW_OHMS = 500000.0
 
 
 def self_test(arguments):
