@@ -133,6 +133,69 @@ sign-off item that covers it. Bench runs are named by their ``+test`` plusarg in
      - bench ``reset`` and ``soft_reset`` (also in a page's first line): the rest of the page is
        discarded until a new page start
 
+Closure findings
+----------------
+
+These were found while closing the chip at the outline of the statement of work, each by reading a run's
+reports and layout. Runs are named as in ``runs/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 32 30
+
+   * - ID
+     - Finding
+     - Fix
+     - Closed by
+   * - CL-1
+     - Runs R1 to R3 used a 2,271.36 um core, 49.5% of it filled at RTL freeze against the 52% of the
+       statement of work. The core was sized by the plane array, with a 1,013 um plane whose logic band ran at
+       37% density and a 450 um west strip that R3's layout shows mostly empty, since the placer gathers the
+       top's logic at the planes' pins and in the channels.
+     - The plane is 933.66 um, its band sized by its pin column and its density; the west strip is 300 um,
+       from what it holds; the column channel is 212 um, which keeps the TopMetal1 strap pitch. The core is
+       2,217.6 um and the die 2,943.36 um (``doc/plan.rst``, "Floorplan").
+     - run R4: ``scripts/utilization.py`` 52.0% (2,555,797 um2 in 4,917,750 um2), sign-off's ``goals``
+       item passes (die 8,663,368 um2 against at most 8,664,000)
+   * - CL-2
+     - With the specification's top signal layer gone from the chip's limits (sign-off's item counts the
+       pads' own TopMetal2 pins, so it could not pass at a padded chip), nothing checked that the core's
+       signals stay on Metal5 and below.
+     - ``scripts/signal_layers.py`` in ``make signoff`` reads every signal and clock net of the routed
+       chip and fails on any wire, via or pin shape above Metal5 outside the pad cells' pins and the bond
+       pads. Its self-test adds one TopMetal1 wire to a copy and must fail.
+     - run R4: 14,783 nets read (725 clock), 0 offences; the self-test's TopMetal1 wire fails it
+   * - CL-3
+     - The plane's LEF, as OpenROAD writes it, gives no antenna areas, so sign-off's antenna check and the
+       top's antenna repair counted no gate behind a plane input pin: of the 289 top nets at plane inputs,
+       only the 118 that also reach a top gate were judged.
+     - ``flow/common/lef_antenna.py`` writes each input pin's gate area (the kit's gate areas of the cell
+       pins that it drives in the plane's final netlist) and each output pin's diffusion area into the LEF,
+       and reads them back. The diode beside each plane input stays.
+     - run R4: 289 of 289 nets at plane inputs judged; sign-off's ``antenna`` passes, with 0 markers in
+       the strict deck; ``macros`` (the ``lef`` item) passes
+   * - CL-4
+     - R3's ``CLK`` reached the planes' flops 0.53 ns after the top's own flops at the slow corner (0.23 ns
+       at fast). The tree builder puts the planes' clock pins on a macro tree and counts less of their
+       insertion delay than their views give; at the new outline it left them 0.48 to 0.98 ns late against
+       their port registers (placement estimate). The planes' port budgets assume a balanced tree.
+     - ``flow/chip/clock_balance.tcl`` after the tree step: a repeated trunk from the clock pad to the
+       planes' pins, a delay chain at the root of the top's register tree, and delay buffers on early
+       branches, aimed at the mean of both corners.
+     - run R4, ``scripts/clock_report.py``: the planes' flops lie +0.190 ns from the top's flops at slow and
+       +0.050 ns at fast (R3: +0.53 and +0.23). Against each plane's own port registers the flow read 0.00
+       to +0.17 ns at slow and -0.04 to -0.22 ns at fast after the tree (placement estimate); the report
+       does not yet split the top's port registers by plane
+   * - CL-5
+     - Shift hold was repaired once after the tree step with a 0.3 ns margin, to cover what routing and
+       sign-off's extraction later took; in C10 that put about 2,430 hold buffers into the top, most on
+       paths that needed none.
+     - The margin is 0.1 ns, and the timing ECO on sign-off's own parasitics repairs what routing takes
+       (``ECO_HOLD_MARGIN`` 0.05 ns).
+     - run R4 and trial S1 on R4's tree: 44 shift hold buffers at 0.1 ns against 2,479 at 0.3 ns (718 um2
+       against 40,481 um2); the ECO added 6 more. The chip's cells fell from 331,101 to 285,470 um2 and its
+       power from 90.5 to 88.1 mW (R3 to R4, with the outline and tree changes included)
+
 Known weaknesses
 ----------------
 
@@ -170,25 +233,28 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
        bench runs, and a probe on the real RTL counted no advance that ends a flush early.
    * - The top's logic is not fenced into the west strip. The placer gathers it at the planes' pins and in
        the channels.
-     - Timing after the tree met on ``CLK``, ``PCLK``, ``VCLK`` and ``SCK``. A fence is left for the
-       first full pass.
-   * - The die is 2,997 um, not 2,850, since the kit places a 70 um bond pad outside each pad cell.
-     - The core keeps the planned 2,271 um.
-   * - The chip's ``CLK`` tree reaches the planes' flops 0.53 ns later than the top's own flops at the slow
-       corner (0.24 ns at fast), although the tree builder pulls each plane's clock pin earlier by the
-       insertion delay of its view. The four planes lie within 0.11 ns of each other.
-     - Flat timing of the whole die meets setup and hold in both modes with this skew.
+     - The outline leaves the strip and the channels only what that logic needs (CL-1), and timing meets
+       after the tree on every clock without a fence.
+   * - The die is 2,943 um, not the plan's 2,850 um, since the kit places a 70 um bond pad outside each pad
+       cell.
+     - The core is the 52% outline of the statement of work (CL-1); the bond pads are the kit's own.
+   * - The planes' clock balance holds at one corner better than at the other: a plane's flops and the top's
+       port registers move apart by up to about 0.4 ns between the slow and fast corners, since the top's
+       tree to the far port registers has more wire delay than the planes' own trees and the trunk's
+       buffers (CL-4).
+     - The balance aims at the mean of both corners; flat timing of the whole die meets setup and hold in
+       both modes with what is left.
    * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
        channel, which serves both code ports, to code registers at the east pads up to 1 mm away.
      - The flow's timing ECO sizes them against sign-off's parasitics. One round left -0.181 ns in run R1,
        and a second round on a copy of R1's chip gave +0.197 ns. Holding the east storage at the east pads
        (trial C13) only moved the long wire to the read address. A copy of the read address in each port
        would shorten the path, but the RTL is frozen.
-   * - Sign-off's antenna check leaves out the inputs of the planes and of the output pads, whose LEFs give
-       no ``ANTENNAGATEAREA``, and the kit's antenna deck lets a diode that only a higher metal joins relax
+   * - Sign-off's antenna check leaves out the inputs of the output pads, whose kit LEF gives no
+       ``ANTENNAGATEAREA``, and the kit's antenna deck lets a diode that only a higher metal joins relax
        every layer's limit. Run R1's chip had eight plane input-buffer gates over the ratio of 200 (224 to
-       1,059) on the top's wires into the plane pins.
+       1,059) on the top's wires into the plane pins, before the plane's LEF gave its gate areas (CL-3).
      - The chip's flow puts a diode beside each plane input before global routing, and
        ``scripts/antenna_strict.py`` runs the kit's deck with a diode counted only from the layer that joins
-       it, on the chip's GDS in ``make signoff``. The row stays in ``signoff/pending``. Writing the
-       plane's input gate areas into its LEF would let sign-off see these nets, but is not done.
+       it, on the chip's GDS in ``make signoff``. The row stays in ``signoff/pending`` for the output pads'
+       inputs.

@@ -171,9 +171,59 @@ Area is the die. The records below give the cause and fix of each.
      - 0 (router), 0 (kit deck), 0 in the strict antenna deck
      - 8.983
 
+   * - P6
+     - plane, aaf42d1 with a hold margin of 0.1 ns, at 800 x 933.66 um
+     - GDS, then ``signoff run``
+     - +0.44 (sign-off)
+     - -0.004 (sign-off, fast, an SRAM address pin)
+     - 0
+     - 0 (router)
+     - 0.747
+   * - P7
+     - plane, aaf42d1
+     - GDS, then ``signoff run --only slack``
+     - +0.321 (sign-off)
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 0.747
+   * - C14
+     - chip, P6's views, a buffer from the tree at each plane clock pin (not kept)
+     - clock tree
+     - +2.25 (CLK), +0.80 (PCLK)
+     - planes' flops +0.5 to +1.3 ns behind their port registers
+     - not routed
+     - not routed
+     - 8.663
+   * - C15
+     - chip, P6's views, trunk and root delay aimed at the slow corner (not kept)
+     - global route
+     - +1.79 (CLK), +1.37 (PCLK)
+     - +0.10 (fast, flow margin)
+     - 0
+     - not routed
+     - 8.663
+   * - C16
+     - chip, eacddec with P6's views, balance aimed at the mean of both corners
+     - global route
+     - not judged
+     - not judged
+     - 0
+     - not routed
+     - 8.663
+   * - R4
+     - both levels, ``make signoff`` from a clean clone of eacddec
+     - GDS with seal ring and fill, two ECO rounds, ``signoff run`` at both levels, own checks
+     - +1.003 at slow, +0.386 at fast / 0 (sign-off, chip); +0.321 (plane)
+     - +0.067 (sign-off, chip); +0.072 (plane)
+     - 0
+     - 0 (router), 0 (kit deck), 0 in the strict antenna deck; one load over its limit (``electrical``)
+     - 8.663
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
-(C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``own_checks.rst`` (C10).
+(C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``closure.rst`` (P6, P7, C14 to C16 and the shift hold
+trial S1), ``signoff_r4.rst`` (R4), ``own_checks.rst`` (C10).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
-``chip_route.png`` (C4 routed) and ``chip_final.png`` (R3 after the ECO), each drawn by
+``chip_route.png`` (C4 routed), ``chip_place_r4.png`` (R4 placed) and ``chip_final.png`` (R4 after the
+ECO; R3's picture before it), each drawn by
 ``scripts/layout_picture.tcl``.
