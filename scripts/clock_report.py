@@ -89,6 +89,7 @@ def run_session(session, arguments):
     session.arrivals = {}
     session.port_registers = []
     session.forwarded = []
+    session.plane_ports = []
     session.unclocked = []
     status, log_path = flat.start_session(session, arguments, "clock_report.tcl", "clock report", "chip")
 
@@ -127,6 +128,7 @@ def read_clock_tables(session):
             "cell": row["cell"], "early": early, "late": late, "arrival": (early + late) / 2}
     session.port_registers = read_table(os.path.join(session.directory, "port_registers.tsv"))
     session.forwarded = read_table(os.path.join(session.directory, "forwarded.tsv"))
+    session.plane_ports = read_table(os.path.join(session.directory, "plane_port_registers.tsv"))
 
 
 # Insertion delay
@@ -299,6 +301,29 @@ def write_report(path, arguments, sessions, results, failures):
         rows.append([session.mode, session.corner, ns(clk["top"]["mean"]), ns(plane_mean),
                      ns(plane_mean - clk["top"]["mean"], True), ns(clk.get("SRAM", {}).get("mean")),
                      ", ".join(ns(clk[plane]["mean"]) if plane in clk else "none" for plane in PLANES)])
+    lines += flat.table(header, rows)
+    lines += ["", "Each plane against the top's registers at its pins: the mean CLK arrival at the top's registers",
+              "that launch into the plane's inputs or capture from its outputs, and at the plane's own registers",
+              "behind the same pins.", ""]
+    header = ["Mode", "Corner", "Plane", "Top registers", "Top mean", "Plane registers", "Plane mean",
+              "Plane less top"]
+    rows = []
+    for session in sessions:
+        for plane in PLANES:
+            means = []
+            counts = []
+            for side in ("top", "plane"):
+                values = [session.arrivals[("CLK", row["pin"])]["arrival"] for row in session.plane_ports
+                          if row["plane"] == plane and row["side"] == side and ("CLK", row["pin"]) in session.arrivals]
+                counts.append(len(values))
+                means.append(statistics.mean(values) if values else None)
+            if None in means:
+                failures.append(f"missing: {session.mode} {session.corner}: {plane} has no CLK register on its "
+                                f"{'top' if means[0] is None else 'plane'} side")
+                rows.append([session.mode, session.corner, plane, counts[0], "none", counts[1], "none", "none"])
+                continue
+            rows.append([session.mode, session.corner, plane, counts[0], ns(means[0]), counts[1], ns(means[1]),
+                         ns(means[1] - means[0], True)])
     lines += flat.table(header, rows)
 
     # Port registers

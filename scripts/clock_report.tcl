@@ -201,6 +201,39 @@ foreach clock [all_clocks] {
 close $channel
 puts "clock report: $forwarded ports against forwarded clocks"
 
+# The registers on each side of every plane pin but its clock: the top's registers that launch into a plane
+# input or capture from a plane output, and the plane's own registers behind the same pin
+set channel [open $out_dir/plane_port_registers.tsv w]
+puts $channel "plane\tside\tpin"
+set plane_pairs 0
+foreach plane_cell [get_cells -filter "ref_name == ret_plane" *] {
+  set plane [get_full_name $plane_cell]
+  set sides [dict create]
+  foreach pin [get_pins $plane/*] {
+    set direction [get_property $pin direction]
+    if {[get_full_name $pin] eq "$plane/clk" || $direction ni {input output}} {
+      continue
+    }
+    set before [get_fanin -to $pin -flat -startpoints_only -only_cells]
+    set after [get_fanout -from $pin -flat -endpoints_only -only_cells]
+    foreach cell [concat $before $after] {
+      set name [get_full_name $cell]
+      if {![dict exists $register_of $name]} {
+        continue
+      }
+      set side [expr {[string first "$plane/" $name] == 0 ? "plane" : "top"}]
+      dict set sides "$side [dict get $register_of $name]" 1
+    }
+  }
+  foreach key [dict keys $sides] {
+    lassign $key side pin
+    puts $channel "$plane\t$side\t$pin"
+    incr plane_pairs
+  }
+}
+close $channel
+puts "clock report: $plane_pairs plane port registers"
+
 # Mark the session complete
 set channel [open $out_dir/clock_session.tsv w]
 puts $channel "register_pins\t[dict size $register_pins]"
