@@ -182,10 +182,11 @@ reports and layout. Runs are named as in ``runs/README.rst``.
      - ``flow/chip/clock_balance.tcl`` after the tree step: a repeated trunk from the clock pad to the
        planes' pins, a delay chain at the root of the top's register tree, and delay buffers on early
        branches, aimed at the mean of both corners.
-     - run R4, ``scripts/clock_report.py``: the planes' flops lie +0.190 ns from the top's flops at slow and
-       +0.050 ns at fast (R3: +0.53 and +0.23). Against each plane's own port registers the flow read 0.00
-       to +0.17 ns at slow and -0.04 to -0.22 ns at fast after the tree (placement estimate); the report
-       does not yet split the top's port registers by plane
+     - open. Run R4, ``scripts/clock_report.py``: all planes' flops lie +0.190 ns from the top's flops at
+       slow and +0.050 ns at fast (R3: +0.53 and +0.23). Against each plane's own port registers, C and M
+       lie within 0.02 ns at both corners, but K lies +0.25 ns and Y +0.55 ns late at slow (+0.08 and +0.18
+       at fast): the tree step's placement estimate read the top's leaf wires to their registers slower
+       than routed, so their branches got too many delay buffers
    * - CL-5
      - Shift hold was repaired once after the tree step with a 0.3 ns margin, to cover what routing and
        sign-off's extraction later took; in C10 that put about 2,430 hold buffers into the top, most on
@@ -238,12 +239,12 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
    * - The die is 2,943 um, not the plan's 2,850 um, since the kit places a 70 um bond pad outside each pad
        cell.
      - The core is the 52% outline of the statement of work (CL-1); the bond pads are the kit's own.
-   * - The planes' clock balance holds at one corner better than at the other: a plane's flops and the top's
-       port registers move apart by up to about 0.4 ns between the slow and fast corners, since the top's
-       tree to the far port registers has more wire delay than the planes' own trees and the trunk's
-       buffers (CL-4).
-     - The balance aims at the mean of both corners; flat timing of the whole die meets setup and hold in
-       both modes with what is left.
+   * - The planes' clock balance is left open for K and Y, whose flops lie 0.25 and 0.55 ns after their
+       port registers at the slow corner in run R4 (CL-4). A plane's flops and its port registers also move
+       apart by up to about 0.4 ns between the slow and fast corners, since the top's tree to them has more
+       wire delay than the planes' own trees and the trunk's buffers.
+     - Flat timing of the whole die meets setup and hold in both modes with it (func setup +1.034 ns, hold
+       +0.083 ns in R4).
    * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
        channel, which serves both code ports, to code registers at the east pads up to 1 mm away.
      - The flow's timing ECO sizes them against sign-off's parasitics. One round left -0.181 ns in run R1,

@@ -106,19 +106,22 @@ Commit 7c2f7b2 makes the resistors 500 kohm; the self-test then passed on R4's n
 Clock balance, per plane
 ------------------------
 
-``scripts/clock_report.py`` compares the planes' flops with all of the top's ``CLK`` flops. Against the top's
-port registers of each plane, the flow's balance step read after the tree (placement estimate, ns; a
-plane's flops at its clock pin's arrival plus its view's insertion delay)::
+``scripts/clock_report.py`` compared the planes' flops with all of the top's ``CLK`` flops in R4. Commit
+b72e030 adds a table of each plane against the top's registers at its pins (those that launch into its
+inputs or capture from its outputs); run afterwards on R4's routed netlist and SPEF (the ECO's first round,
+which the second left unchanged), it reads, plane flops less the top's port registers, in ns::
 
-    plane   slow     fast
-    C       +0.033   -0.042
-    K       +0.126   -0.100
-    M       +0.004   -0.075
-    Y       +0.170   -0.222
+    plane   slow     fast     after the tree step (flow's estimate)
+    C       +0.014   -0.005   +0.033   -0.042
+    M       +0.005   -0.016   +0.004   -0.075
+    K       +0.250   +0.077   +0.126   -0.100
+    Y       +0.549   +0.175   +0.170   -0.222
 
-The routed means by plane (slow: C 3.137, M 3.144, Y 3.824, K 3.407 ns, against the top's flops at 3.188)
-follow the top's own tree, which reaches Y's port registers about 0.45 ns after C's. The report does not yet
-split the top's port registers by plane, so the routed figure per plane is not measured.
+C and M are level. K and Y, the west planes, are late at the slow corner: routed, every clock arrival came
+earlier than the tree step's placement estimate, the top's leaf wires to K's and Y's port registers by 0.55
+to 0.7 ns and the planes' buffered trunk by 0.35 to 0.45 ns, so the delay buffers on those two branches (8 and
+12) are too many. Trimming them on the routed chip against sign-off's parasitics, or balancing on the global
+routes, is left open.
 
 The picture ``chip_final.png`` is R4's chip after the ECO and ``chip_place_r4.png`` its placement, both
 drawn by ``scripts/layout_picture.tcl``.
