@@ -165,7 +165,8 @@ chip-final: chip-cts
 CHIP_ECO_RESULTS = $(FLOW_WORK)/chip/results/ihp-sg13g2/chip/eco
 CHIP_ECO_INPUT = $(PROJECT_ROOT)/build/signoff/chip-eco-input
 CHIP_ECO_STAMP = $(CHIP_ECO_RESULTS)/6_0_eco.source
-CHIP_ECO_SOURCES = $(CHIP_RESULTS)/6_final.odb $(addprefix $(PROJECT_ROOT)/flow/chip/,eco.tcl eco_hold.tcl eco_common.tcl config.mk)
+CHIP_ECO_SOURCES = $(CHIP_RESULTS)/6_final.odb $(addprefix $(PROJECT_ROOT)/flow/chip/,eco.tcl eco_hold.tcl eco_common.tcl \
+  clock_trim.tcl clock_measure.tcl config.mk)
 
 # One round: $(1) is the source variant, $(2) the variant written
 define eco_round

@@ -22,6 +22,7 @@ eco_note_start
 
 # Repair hold in shift; the new buffers' nets have no parasitics yet, which reads hold pessimistically
 global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/chip/clock_trim.tcl
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 eco_place_changed
 global_route -end_incremental
