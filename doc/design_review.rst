@@ -182,11 +182,12 @@ reports and layout. Runs are named as in ``runs/README.rst``.
      - ``flow/chip/clock_balance.tcl`` after the tree step: a repeated trunk from the clock pad to the
        planes' pins, a delay chain at the root of the top's register tree, and delay buffers on early
        branches, aimed at the mean of both corners.
-     - open. Run R4, ``scripts/clock_report.py``: all planes' flops lie +0.190 ns from the top's flops at
-       slow and +0.050 ns at fast (R3: +0.53 and +0.23). Against each plane's own port registers, C and M
-       lie within 0.02 ns at both corners, but K lies +0.25 ns and Y +0.55 ns late at slow (+0.08 and +0.18
-       at fast): the tree step's placement estimate read the top's leaf wires to their registers slower
-       than routed, so their branches got too many delay buffers
+     - run R4, ``scripts/clock_report.py``: all planes' flops +0.190 ns from the top's flops at slow and
+       +0.050 ns at fast (R3: +0.53 and +0.23); per plane, C and M within 0.02 ns, K and Y +0.25 and
+       +0.55 ns late at slow, since the tree step's placement estimate read the top's leaf wires slower than
+       routed. The ECO's trim of commit 05dd49b (``flow/chip/clock_trim.tcl``) took 3 and 6 delay buffers
+       off their branches in trial T1 on a copy of R4's chip, after which every plane lay within 0.09 ns
+       of its port registers at both corners; the whole run of that commit is still to come
    * - CL-5
      - Shift hold was repaired once after the tree step with a 0.3 ns margin, to cover what routing and
        sign-off's extraction later took; in C10 that put about 2,430 hold buffers into the top, most on
@@ -239,11 +240,10 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
    * - The die is 2,943 um, not the plan's 2,850 um, since the kit places a 70 um bond pad outside each pad
        cell.
      - The core is the 52% outline of the statement of work (CL-1); the bond pads are the kit's own.
-   * - The planes' clock balance is left open for K and Y, whose flops lie 0.25 and 0.55 ns after their
-       port registers at the slow corner in run R4 (CL-4). A plane's flops and its port registers also move
-       apart by up to about 0.4 ns between the slow and fast corners, since the top's tree to them has more
-       wire delay than the planes' own trees and the trunk's buffers.
-     - Flat timing of the whole die meets setup and hold in both modes with it (func setup +1.034 ns, hold
+   * - A plane's flops and its port registers move apart by up to about 0.4 ns between the slow and fast
+       corners, since the top's tree to them has more wire delay than the planes' own trees and the trunk's
+       buffers (CL-4). The balance and its trim aim at the mean of both corners.
+     - Flat timing of the whole die meets setup and hold in both modes (func setup +1.034 ns, hold
        +0.083 ns in R4).
    * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
        channel, which serves both code ports, to code registers at the east pads up to 1 mm away.

@@ -120,8 +120,22 @@ which the second left unchanged), it reads, plane flops less the top's port regi
 C and M are level. K and Y, the west planes, are late at the slow corner: routed, every clock arrival came
 earlier than the tree step's placement estimate, the top's leaf wires to K's and Y's port registers by 0.55
 to 0.7 ns and the planes' buffered trunk by 0.35 to 0.45 ns, so the delay buffers on those two branches (8 and
-12) are too many. Trimming them on the routed chip against sign-off's parasitics, or balancing on the global
-routes, is left open.
+12) are too many.
+
+Commit 05dd49b trims them in the timing ECO: on the routed chip, with sign-off's parasitics, it takes off the
+last delay buffers of a late branch. Trial T1 ran the ECO of that commit on a copy of R4's chip (the ECO's
+first round as its source, sign-off's parasitics of it): it took 3 buffers off K's branch and 6 off Y's,
+sized the overloaded register, needed no further hold buffer (shift hold +0.084 ns), and left func setup at
++1.017 ns. The clock report on T1's routed netlist and SPEF then read::
+
+    plane   slow     fast
+    C       +0.014   -0.005
+    M       +0.005   -0.016
+    K       -0.044   -0.057
+    Y       -0.036   -0.088
+    all planes' flops against the top's flops: -0.030 ns slow, -0.049 ns fast
+
+T1 is a trial on a copy; the whole run of that commit is still to come.
 
 The picture ``chip_final.png`` is R4's chip after the ECO and ``chip_place_r4.png`` its placement, both
 drawn by ``scripts/layout_picture.tcl``.
