@@ -191,9 +191,11 @@ budgets assume that they are clocked with the top's registers at its pins. The t
 planes' pins too late for that, so the flow takes them off its tree and feeds them from a repeated trunk of
 their own that starts at the ``CLK`` pad, delays the root of the top's register tree (and of the test clock
 muxes behind it) until the farthest plane is level with its port registers, and delays the branch of each
-plane that would still be early (``flow/chip/clock_balance.tcl``). Only ``CLK`` paths between the top and
-the planes see the added delay, since the crossings and the reset and status pins are constrained without
-clock latency.
+plane that would still be early (``flow/chip/clock_balance.tcl``). That step reads placement estimates,
+which read the top's long leaf wires slower than routing gives, so the timing ECO takes delay buffers off a
+branch whose plane routing left late, on sign-off's parasitics (``flow/chip/clock_trim.tcl``). Only ``CLK``
+paths between the top and the planes see the added delay, since the crossings and the reset and status pins
+are constrained without clock latency.
 
 Resets and test
 ---------------
