@@ -14,15 +14,15 @@ chip,synth_cells,11211
 chip,timed_endpoints,10913
 chip,wire_length_um,1.13766e+06
 plane,bench_mpix_s,95.6
-plane,cell_area_um2,99191.4
-plane,core_area_um2,804062
-plane,die_area_um2,810432
+plane,cell_area_um2,98750.5
+plane,core_area_um2,740584
+plane,die_area_um2,746928
 plane,excepted_endpoints,0
 plane,exceptions,4
-plane,hold_slack_ns,0.016066
+plane,hold_slack_ns,0.072418
 plane,period_ns,9.524
-plane,power_mw,7.42129
-plane,setup_slack_ns,0.150199
-plane,synth_cells,3284
+plane,power_mw,7.14332
+plane,setup_slack_ns,0.320685
+plane,synth_cells,3287
 plane,timed_endpoints,5434
-plane,wire_length_um,211796
+plane,wire_length_um,200847
