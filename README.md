@@ -16,68 +16,71 @@ findings and what covers each.
 ## Status
 
 RTL freeze is declared at commit c7d9b69 (`doc/plan.rst`, "RTL freeze and outline"). The figures below
-come from run R3 (`runs/signoff_r3.rst`): `make signoff JOBS=8` in a clean clone of commit 0cdebf9, run
-without a stop. Run R2 (`runs/signoff_r2.rst`, commit 5a4c31f, the same flow without the plane input
-diodes) gave the chip row of `runs/signoff.csv` (commit d3e5147). Figures marked "flow" come from the
-flow's own extraction, not from sign-off.
+come from run R4 (`runs/signoff_r4.rst`): `make signoff JOBS=8` in a clean clone of commit eacddec, run
+without a stop, at the 52% outline (2,217.6 um core, 2,943.36 um die). `runs/signoff.csv` was renewed from
+R4's plane with `signoff run --record` (commit 76876ff); its chip rows are still R2's, since the run of
+the final chip that was to record them (R4's databases with the load ECO of 02f0b3b, in R4's clone) had
+passed every check through `mutants`, `electrical` included, and was stopped before its DRC, LVS and
+`record` ended. Figures marked "flow" come from the flow's own extraction, not from sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Plane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | R3 |
-| Chip sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass; `routing` (the pads' top layer) and `record` open, both pending in R3's clone | R3 |
-| Core clock at the plane | 9.524 ns, slow corner, 5% derates, 0.3 ns uncertainty | setup +0.186 ns, hold +0.033 ns | R3 |
-| Chip, `func` | setup and hold met at slow and fast | setup +0.150 ns at slow (one output FIFO read path), hold +0.112 ns at fast | R3 |
-| Chip, `shift` | setup and hold met at slow and fast | setup +19.27 ns, hold +0.103 ns | R3 |
-| Flat timing of the whole die | met in both modes | `func` setup +0.785 ns, hold +0.015 ns; `shift` hold +0.015 ns (flow parasitics) | R3 |
-| Video capture | 6.8 ns max, 1.0 ns min input delay against `VCLK` | setup +2.09 ns, hold +0.47 ns at slow (flat timing, `doc/pinout.rst`) | R3 |
-| Codes | 4.7 ns setup, 1.0 ns hold against `FCLK`, 10 pF | met at both corners in sign-off; worst setup +0.38 ns at fast, hold +0.35 ns at slow in flat timing (`doc/pinout.rst`) | R3 |
-| Port register skew | within 3% or 0.5 ns of the mean | met for every interface (sign-off's `clocks`, `scripts/clock_report.py`) | R3 |
-| Clock slew | 150 ps at typical | 70.8 ps | R3 |
-| Scan | four chains within 10%, none ending on a synchronizer | 1,433, 1,433, 1,433 and 1,428 flops (0.3%); shift simulation passes | R3 |
-| Four-state reset | no control output unknown after reset | none unknown | R3 |
-| Gate simulation | passes from three random starts and all ones | passes on both netlists | R3 |
+| Plane sign-off | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (the figures moved with the outline; 27 checks pass); its row in `runs/signoff.csv` renewed from R4 | R4 |
+| Chip sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; `electrical` (one register at 312 fF against 300 fF, which the ECO of 02f0b3b now sizes up), `levels` (the plane's record) and `record` fail | R4 |
+| Core clock at the plane | 9.524 ns, slow corner, 5% derates, 0.3 ns uncertainty | setup +0.321 ns, hold +0.072 ns | R4 |
+| Chip, `func` | setup and hold met at slow and fast | setup +1.003 ns at slow, +0.386 ns at fast (codes against `FCLK0`); hold +0.067 ns at fast | R4 |
+| Chip, `shift` | setup and hold met at slow and fast | setup +18.69 ns, hold +0.067 ns | R4 |
+| Flat timing of the whole die | met in both modes | `func` setup +1.034 ns, hold +0.083 ns; `shift` hold +0.083 ns (flow parasitics) | R4 |
+| Video capture | 6.8 ns max, 1.0 ns min input delay against `VCLK` | setup +2.23 ns, hold +0.40 ns at slow; setup +2.48 ns, hold +0.12 ns at fast (flat timing, `doc/pinout.rst`) | R4 |
+| Codes | 4.7 ns setup, 1.0 ns hold against `FCLK`, 10 pF | met at both corners in sign-off (worst setup +0.386 ns at fast, `CODE_M[1]`); in flat timing setup +1.03 ns, hold +0.45 ns at slow and setup +0.36 ns, hold +1.76 ns at fast (`doc/pinout.rst`) | R4 |
+| Port register skew | within 3% or 0.5 ns of the mean | met for every interface (sign-off's `clocks`, `scripts/clock_report.py`) | R4 |
+| `CLK` at the planes | the planes' flops level with the top's port registers (within 0.2 ns) | R4: C and M within 0.02 ns at both corners, K +0.25 ns and Y +0.55 ns late at slow (+0.08, +0.18 at fast); with the ECO's trim of 05dd49b on a copy of R4's chip (trial T1), every plane within 0.09 ns at both corners | R4, T1 |
+| Clock slew | 150 ps at typical | 54.5 ps | R4 |
+| Scan | four chains within 10%, none ending on a synchronizer | 1,430, 1,433, 1,433 and 1,431 flops (0.2%); shift simulation passes | R4 |
+| Four-state reset | no control output unknown after reset | none unknown | R4 |
+| Gate simulation | passes from three random starts and all ones | passes on both netlists | R4 |
 | Throughput | at least 95 Mpix/s per plane | 95.6 Mpix/s (lines of 10,240 pixels) | bench `workload` |
 | Latency | 7 `CLK` cycles from window center to output FIFO | asserted in every bench run and every plane | bench |
-| Size | about 31,000 cells | 24,359 synthesized cells at `REACH` 48 (3,287 a plane, 11,211 at the top) | sign-off `size`, R3 |
-| Core utilization at RTL freeze | 52% | 49.5% (2,555,797 um2 in a 2,271.36 um core) | `scripts/utilization.py`, R3 |
-| Coverage | 90% of lines and branches | plane 100%, 100%; chip 99.4%, 99.2% | R3 |
-| Mutants | 85% of 30, 70% of 20 in control | plane 96.7%, 80%; chip 93.3%, 85% | R3 |
-| Static drop | 1% in a plane, 2% at the chip | plane 0.07%; chip 0.68% on `VDD`, 0.43% on `VSS` (an estimate: the planes' power is only their own runs') | R3 |
-| Power | reported | 90.5 mW at typical on the `workload` run: pads 32.2, planes 4 x 7.48, top 28.3 | R3 |
-| Current density | within the technology LEF's limits | worst 0.731 of the limit (a Metal1 rail end of `VSS` at the core's east edge) | R3 |
-| Antennas | the kit's rules | sign-off's check passes, but leaves out the planes' and output pads' inputs; the kit's deck with a diode counted only from its layer finds 0 markers in the chip's GDS (`scripts/antenna_strict.py`) | R3 |
-| DRC | none, density after fill | plane 0; chip 0, density passes after fill | R3 |
-| CI | well inside 180 minutes, aim 20 | 18.3 minutes for `.ci/run` on a clean checkout of d3e5147, with an empty HOME, beside another run; later commits change only documents | CI |
-| Die | square, about 2.85 mm | 2.997 mm (the kit's bond pads sit outside the pad cells) | R3 |
+| Size | about 31,000 cells | 24,359 synthesized cells at `REACH` 48 (3,287 a plane, 11,211 at the top) | sign-off `size`, R4 |
+| Core utilization at RTL freeze | 52% | 52.0% (2,555,797 um2 in a 2,217.6 um core) | `scripts/utilization.py`, R4 |
+| Die area | at most 8,664,000 um2 | 8,663,368 um2 (2,943.36 um square) | sign-off `goals`, R4 |
+| Signal layers | Metal1 to Metal5 outside the pads | 14,783 nets, 0 shapes above Metal5 | `scripts/signal_layers.py`, R4 |
+| Coverage | 90% of lines and branches | plane 100%, 100%; chip 99.4%, 99.2% | R4 |
+| Mutants | 85% of 30, 70% of 20 in control | plane 96.7%, 80%; chip 93.3%, 85% | R4 |
+| Static drop | 1% in a plane, 2% at the chip | plane 0.07%; chip 0.64% (an estimate: the planes' power is only their own runs') | R4 |
+| Power | reported | 88.1 mW at typical on the `workload` run: pads 32.2, planes 4 x 7.14, top 27.3 | R4 |
+| Current density | within the technology LEF's limits | worst 0.678 of the limit | R4 |
+| Antennas | the kit's rules | sign-off's check passes and now judges the top's wires into all 289 plane inputs; the output pads' inputs it can't judge, and the kit's deck with a diode counted only from its layer finds 0 markers (`scripts/antenna_strict.py`) | R4 |
+| DRC | none, density after fill | plane 0; chip 0, density passes after fill | R4 |
+| CI | well inside 180 minutes, aim 20 | 18.3 minutes for `.ci/run` on a clean checkout of d3e5147, with an empty HOME, beside another run; not yet measured at this outline | CI |
 
-The chip is not signed off: its sign-off verdict is SIGNOFF OPEN, not PASS.
+The chip is not signed off. R4's verdicts were SIGNOFF FAIL at both levels: `record` at both, since the
+outline moved the main figures, with `levels` following the plane's, and at the chip `electrical`, by one
+register's load. The ECO of commit 02f0b3b mends the load, and `runs/signoff.csv` holds R4's plane figures.
+The chip's rows and a whole `make signoff` of a clean clone with both have not run yet.
 
 What is closed: the specification, the reference model and its cases, the full RTL of both levels at
 `REACH` 48 (frozen at c7d9b69), the testbench, bench, coverage and mutants at both levels, the constraints
-by mode, both levels through GDS, the chip's timing ECO, seal ring and fill, the plane with SIGNOFF PASS,
-every chip check of sign-off but `routing`'s top-layer item, the project's own checks in `make signoff` (flat timing,
-pinout table, clock arrivals, scan shift, four-state reset, current density, utilization, the strict
-antenna deck and the chip's signal layers (not yet run in `make signoff`), each with a self-test that fails on
-a bad input), and CI.
+by mode, both levels through GDS at the 52% outline, the chip's timing ECO, seal ring and fill, antenna areas in the plane's LEF so that sign-off judges the
+top's wires into the planes, the project's own checks in `make signoff` (flat timing, pinout table with the
+LQFP leads, clock arrivals, scan shift, four-state reset, current density, utilization, the strict antenna
+deck and the chip's signal layers, each with a self-test that fails on a bad input), and CI. `make views`
+is written and passed on earlier databases, not yet on a signed-off pair.
 
-What is open (`signoff/pending` gives each figure and cause):
-- The specification's top signal layer (Metal5) fails at the pad ring, where the 52 signal pads' nets
-  reach the kit's bond pads on TopMetal2. That limit misstates the requirement for the pads. No core net
-  routes above Metal5.
-- Sign-off's antenna check can't judge the top's wires into the planes' and output pads' inputs, whose
-  LEFs give no gate area. This `tool:` row stays open; `scripts/antenna_strict.py` stands in for it, and the
-  chip's flow puts a diode beside each plane input (run R1 had eight plane input gates over the limit).
-- R3's whole chip run left `record` open because its clone predates the chip row. A later run of the
-  figure checks and `record` on R3's database, at d3e5147, passed `record` (14 of 14), without the routing
-  check, so the wire length was compared by hand only (+0.6%).
-- The chip's `CLK` tree reaches the planes' flops 0.53 ns after the top's own flops at the slow corner
-  (0.23 ns at fast; `scripts/clock_report.py` in R3), although the tree builder balances the planes' clock pins by their views' insertion delay. Flat
-  timing meets setup and hold with it.
-- The core is 49.5% used instead of the 52% that the statement of work fixes at RTL freeze, because the
-  plane array with its channels and code ports needs the 2,271 um core (`doc/plan.rst`).
-- The output FIFO's read path, from the central `u_code_read` to the east code registers, sets the chip's
-  setup slack (+0.150 ns after the ECO). `doc/design_review.rst` lists it and the other known weaknesses
-  and surviving mutants.
+What is open (`signoff/pending` gives the sign-off items with their figures and causes):
+- The chip's rows of `runs/signoff.csv`, and the clean-clone `make signoff` that closes sign-off at both
+  levels with the ECO's load sizing and clock trim, have not run. In R4 every other sign-off check passed, and
+  every own check but the clock report's self-test, whose fault commit 7c2f7b2 made large enough to fail it.
+- Sign-off's antenna check can't judge the top's wires into the output pads' inputs, whose kit LEF gives no
+  gate area. This `tool:` row stays open; `scripts/antenna_strict.py` stands in for it. The plane's LEF now
+  gives its pins' antenna areas, so the wires into the planes are judged by sign-off itself.
+- The `CLK` balance: in R4 planes K and Y lay 0.25 and 0.55 ns after their port registers at the slow
+  corner. The ECO now trims their branches on sign-off's parasitics (trial T1 on a copy of R4's chip: every
+  plane within 0.09 ns), but no whole run has it yet.
+- The output FIFO's read paths and the other known weaknesses and surviving mutants are listed in
+  `doc/design_review.rst`.
+- Release 1.0 (the release run, `signoff run --release` at both levels and `make views` on its databases) is
+  not made.
 
 ## Using it
 
