@@ -146,6 +146,6 @@ R4's chip after the load ECO
 After R4, its clone was moved to b72e030 and ``make chip-sealed`` ran the two ECO rounds again on R4's routed
 chip (the ECO sized the overloaded register; round 2 changed nothing), then ``signoff run signoff/chip.toml
 --record -j 8`` and ``make signoff-checks``. Every own check and self-test passed, the clock report's
-included, and the pinout table was regenerated from this database. The sign-off run had passed 26 checks
+included, and the pinout table was regenerated from this database. The sign-off run had passed 25 checks
 (``electrical`` among them) when it was stopped, after 66 minutes, before ``drc``, ``lvs``, ``levels``,
 ``goals`` and ``record`` ended, so it recorded nothing and gave no verdict.
