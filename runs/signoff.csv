@@ -1,18 +1,18 @@
 name,figure,value
 chip,bench_mpix_s,95.6
-chip,cell_area_um2,328655
-chip,core_area_um2,5.15144e+06
-chip,die_area_um2,8.98273e+06
+chip,cell_area_um2,284993
+chip,core_area_um2,4.91216e+06
+chip,die_area_um2,8.66337e+06
 chip,excepted_endpoints,408
 chip,exceptions,26
-chip,hold_slack_ns,0.098588
+chip,hold_slack_ns,0.084463
 chip,max_delays_ns,37.941
 chip,period_ns,9.524
-chip,power_mw,90.4754
-chip,setup_slack_ns,0.197494
+chip,power_mw,87.9463
+chip,setup_slack_ns,0.385709
 chip,synth_cells,11211
 chip,timed_endpoints,10913
-chip,wire_length_um,1.13766e+06
+chip,wire_length_um,1.01128e+06
 plane,bench_mpix_s,95.6
 plane,cell_area_um2,98750.5
 plane,core_area_um2,740584
