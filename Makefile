@@ -66,6 +66,22 @@ signoff-checks:
 	$(RECORD) signal_layers_self_test $(PYTHON) scripts/signal_layers.py --self-test \
 	  --out build/signoff/signal_layers_self_test.txt
 
+# Release: sign-off from the sources, then the release bars at each level beside the hand-off views. Every step
+# runs, and the target fails if any of them did not pass.
+.PHONY: release
+
+release:
+	$(MAKE) --no-print-directory signoff; echo $$? > build/release_signoff.status
+	$(SIGNOFF) run signoff/plane.toml --release -j 4 --out build/signoff/plane-release \
+	  > build/release_plane.log 2>&1 & plane=$$!; \
+	$(SIGNOFF) run signoff/chip.toml --release -j $(JOBS) --out build/signoff/chip-release \
+	  > build/release_chip.log 2>&1 & chip=$$!; \
+	$(MAKE) --no-print-directory views; views=$$?; \
+	wait $$plane; plane=$$?; wait $$chip; chip=$$?; signoff=$$(cat build/release_signoff.status); \
+	tail -n 1 build/release_plane.log build/release_chip.log; \
+	echo "release: make signoff $$signoff, plane release $$plane, chip release $$chip, views $$views"; \
+	test "$$signoff$$plane$$chip$$views" = 0000
+
 # Hand-off views of both levels from their signed-off databases and sign-off's parasitics, read back in fresh
 # sessions. Nothing is rebuilt.
 .PHONY: views

@@ -98,6 +98,7 @@ KLayout and Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Build outputs go to
 | `make chip-sealed` | the ECO's GDS with the kit's seal ring and fill (`eco/6_final_sealed.gds`) |
 | `make signoff` | every level from the sources to GDS, `signoff run` at each level, then the project's own checks; the summary is in `build/signoff/checks/summary.txt` and fails unless every check passed |
 | `make signoff-checks` | the project's own checks alone, on the databases already built |
+| `make release` | `make signoff`, then `signoff run --release` at both levels beside `make views`; fails unless all four passed |
 | `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlist, sign-off's SPEF, SDC by mode, with a manifest), each read back in a fresh session |
 | `make plane-timing`, `make chip-timing` | timing summary of a stage (`REPORT_STAGE=4_cts`) |
 | `make chip-forwarded` | the codes against `FCLK0` and `FCLK1`, one corner a session |
