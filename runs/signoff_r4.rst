@@ -137,8 +137,8 @@ sized the overloaded register, needed no further hold buffer (shift hold +0.084 
 
 T1 is a trial on a copy; the whole run of that commit is still to come.
 
-The picture ``chip_final.png`` is R4's chip after the ECO and ``chip_place_r4.png`` its placement, both
-drawn by ``scripts/layout_picture.tcl``.
+The picture ``chip_place_r4.png`` is R4's placement, drawn by ``scripts/layout_picture.tcl``. R4's chip
+after the ECO was in ``chip_final.png`` until R5 redrew it.
 
 R4's chip after the load ECO
 ----------------------------
