@@ -155,8 +155,8 @@ reports and layout. Runs are named as in ``runs/README.rst``.
      - The plane is 933.66 um, its band sized by its pin column and its density; the west strip is 300 um,
        from what it holds; the column channel is 212 um, which keeps the TopMetal1 strap pitch. The core is
        2,217.6 um and the die 2,943.36 um (``doc/plan.rst``, "Floorplan").
-     - run R4: ``scripts/utilization.py`` 52.0% (2,555,797 um2 in 4,917,750 um2), sign-off's ``goals``
-       item passes (die 8,663,368 um2 against at most 8,664,000)
+     - runs R4 and R6: ``scripts/utilization.py`` 52.0% (2,555,797 um2 in 4,917,750 um2), sign-off's
+       ``goals`` item passes (die 8,663,368 um2 against at most 8,664,000)
    * - CL-2
      - With the specification's top signal layer gone from the chip's limits (sign-off's item counts the
        pads' own TopMetal2 pins, so it could not pass at a padded chip), nothing checked that the core's
@@ -164,7 +164,7 @@ reports and layout. Runs are named as in ``runs/README.rst``.
      - ``scripts/signal_layers.py`` in ``make signoff`` reads every signal and clock net of the routed
        chip and fails on any wire, via or pin shape above Metal5 outside the pad cells' pins and the bond
        pads. Its self-test adds one TopMetal1 wire to a copy and must fail.
-     - run R4: 14,783 nets read (725 clock), 0 offences; the self-test's TopMetal1 wire fails it
+     - run R6: 14,770 nets read (716 clock), 0 offences; the self-test's TopMetal1 wire fails it
    * - CL-3
      - The plane's LEF, as OpenROAD writes it, gives no antenna areas, so sign-off's antenna check and the
        top's antenna repair counted no gate behind a plane input pin: of the 289 top nets at plane inputs,
@@ -172,8 +172,8 @@ reports and layout. Runs are named as in ``runs/README.rst``.
      - ``flow/common/lef_antenna.py`` writes each input pin's gate area (the kit's gate areas of the cell
        pins that it drives in the plane's final netlist) and each output pin's diffusion area into the LEF,
        and reads them back. The diode beside each plane input stays.
-     - run R4: 289 of 289 nets at plane inputs judged; sign-off's ``antenna`` passes, with 0 markers in
-       the strict deck; ``macros`` (the ``lef`` item) passes
+     - run R4: 289 of 289 nets at plane inputs judged. In R4 and R6 sign-off's ``antenna`` passes, with 0
+       markers in the strict deck, and ``macros`` (the ``lef`` item) passes
    * - CL-4
      - R3's ``CLK`` reached the planes' flops 0.53 ns after the top's own flops at the slow corner (0.23 ns
        at fast). The tree builder puts the planes' clock pins on a macro tree and counts less of their
@@ -186,8 +186,9 @@ reports and layout. Runs are named as in ``runs/README.rst``.
        +0.050 ns at fast (R3: +0.53 and +0.23); per plane, C and M within 0.02 ns, K and Y +0.25 and
        +0.55 ns late at slow, since the tree step's placement estimate read the top's leaf wires slower than
        routed. The ECO's trim of commit 05dd49b (``flow/chip/clock_trim.tcl``) took 3 and 6 delay buffers
-       off their branches in trial T1 on a copy of R4's chip, after which every plane lay within 0.09 ns
-       of its port registers at both corners; the whole run of that commit is still to come
+       off their branches in trial T1 on a copy of R4's chip. Run R6 (as R5) took the same 3 and 6 off,
+       after which every plane lay within 0.09 ns of its port registers at both corners (C +0.014 and
+       -0.005 ns at slow and fast, M +0.005 and -0.016, Y -0.038 and -0.089, K -0.044 and -0.058)
    * - CL-5
      - Shift hold was repaired once after the tree step with a 0.3 ns margin, to cover what routing and
        sign-off's extraction later took; in C10 that put about 2,430 hold buffers into the top, most on
@@ -196,7 +197,8 @@ reports and layout. Runs are named as in ``runs/README.rst``.
        (``ECO_HOLD_MARGIN`` 0.05 ns).
      - run R4 and trial S1 on R4's tree: 44 shift hold buffers at 0.1 ns against 2,479 at 0.3 ns (718 um2
        against 40,481 um2); the ECO added 6 more. The chip's cells fell from 331,101 to 285,470 um2 and its
-       power from 90.5 to 88.1 mW (R3 to R4, with the outline and tree changes included)
+       power from 90.5 to 88.1 mW (R3 to R4, with the outline and tree changes included). In R6, with the
+       trimmed branches, the ECO needed 2 (cells 284,993 um2, power 87.9 mW)
 
 Known weaknesses
 ----------------
@@ -244,7 +246,7 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
        corners, since the top's tree to them has more wire delay than the planes' own trees and the trunk's
        buffers (CL-4). The balance and its trim aim at the mean of both corners.
      - Flat timing of the whole die meets setup and hold in both modes (func setup +1.034 ns, hold
-       +0.083 ns in R4).
+       +0.083 ns in R6).
    * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
        channel, which serves both code ports, to code registers at the east pads up to 1 mm away.
      - The flow's timing ECO sizes them against sign-off's parasitics. One round left -0.181 ns in run R1,

@@ -92,7 +92,7 @@ supplies. For the pad cells, follow the kit's I/O documentation.
 The average currents below are those of sign-off's power figure at the typical corner, on the testbench's
 sustained workload.
 
-Sign-off's power figure in run R4 was 88.1 mW: 55.9 mW in the core logic and the four planes, and
+Sign-off's power figure in run R6 was 87.9 mW: 55.7 mW in the core logic and the four planes, and
 32.2 mW in the pad cells. It is not split by supply, so the currents below are estimates from it, each
 power divided by its nominal supply.
 
@@ -103,8 +103,8 @@ power divided by its nominal supply.
      - Average current (estimate)
      - From
    * - ``VDD``, returned on ``VSS``
-     - 47 mA
-     - the core logic and planes, 55.9 mW at 1.2 V (the pad cells' share of VDD is counted with the pads)
+     - 46 mA
+     - the core logic and planes, 55.7 mW at 1.2 V (the pad cells' share of VDD is counted with the pads)
    * - ``IOVDD``, returned on ``IOVSS``
      - up to 10 mA
      - the pad cells, 32.2 mW at 3.3 V if all of it were drawn from ``IOVDD``
@@ -295,7 +295,7 @@ because test mode holds them in reset.
      - ``SCAN_OUT[3]``
      - K (``u_plane_k``)
 
-In run R4 the chains held 1,430, 1,433, 1,433 and 1,431 flops, and the shift simulation passed every
+In run R6 the chains held 1,430, 1,433, 1,433 and 1,431 flops, and the shift simulation passed every
 pattern through each of them.
 
 Outside shift, ``SCAN_OUT[3:0]`` are held low while ``SCAN_EN`` is low, and with ``TEST_MODE`` low the
@@ -336,11 +336,16 @@ first.
      - every file with its size, the database or source it came from, and the commit
 
 Views are built from the databases that ``make signoff`` leaves, and ``make views`` fails if sign-off's
-folder was run on another database. The planes' constraints source the sign-off command's own SDC helpers
+folder was run on another database. ``make release`` runs ``make signoff``, the release bars at both levels
+and ``make views`` in one go, which took 2 h 47 min on 8 threads. The planes' constraints source the sign-off command's own SDC helpers
 (``/opt/signoff/sdc.tcl``), so reading the hand-off SDC needs that file or its procedures in place.
 
 Status
 ------
 
-The chip is not yet signed off, and release 1.0 is not made. For what remains open, see the README's
-status.
+Release 1.0 is signed off at both levels: its run gave SIGNOFF PASS for the plane and for the chip, the
+release bars passed at both levels, every one of the project's own checks passed, and the views above were
+built and read back. Sign-off's antenna check can't judge the wires into the output pads' inputs, because
+the kit's pad LEF gives no gate area there. The project's stricter antenna deck found no marker on them, and
+the item stays listed as a limit of the sign-off command. The README gives the release's figures and the
+design's known weaknesses.

@@ -235,11 +235,20 @@ Area is the die. The records below give the cause and fix of each.
      - 0
      - 0 (router), 0 (kit deck), 0 in the strict antenna deck; ``record`` alone failed at the chip
      - 8.663
+   * - R6
+     - both levels, ``make release`` from a clean clone of 7fea27a (release 1.0)
+     - as R5, then ``signoff run --release`` at both levels and ``make views``; SIGNOFF PASS throughout
+     - +1.003 at slow, +0.386 at fast / 0 (sign-off, chip); +0.321 (plane)
+     - +0.084 (sign-off, chip); +0.072 (plane)
+     - 0
+     - 0 (router), 0 (kit deck, and the kit's extra rules at the plane's release), 0 in the strict antenna
+       deck
+     - 8.663
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
 (C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``closure.rst`` (P6, P7, C14 to C16 and the shift hold
-trial S1), ``signoff_r4.rst`` (R4 and T1), ``signoff_r5.rst`` (R5), ``own_checks.rst`` (C10).
+trial S1), ``signoff_r4.rst`` (R4 and T1), ``signoff_r5.rst`` (R5), ``release_1.0.rst`` (R6, release 1.0), ``own_checks.rst`` (C10).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
 ``chip_route.png`` (C4 routed), ``chip_place_r4.png`` (R4 placed) and ``chip_final.png`` (R5 after the
-ECO; R4's and R3's pictures before it), each drawn by
+ECO, bit for bit R6's; R4's and R3's pictures before it), each drawn by
 ``scripts/layout_picture.tcl``.
