@@ -335,10 +335,11 @@ first.
    * - manifest
      - every file with its size, the database or source it came from, and the commit
 
-Views are built from the databases that ``make signoff`` leaves, and ``make views`` fails if sign-off's
-folder was run on another database. ``make release`` runs ``make signoff``, the release bars at both levels
-and ``make views`` in one go, which took 2 h 47 min on 8 threads. The planes' constraints source the sign-off command's own SDC helpers
-(``/opt/signoff/sdc.tcl``), so reading the hand-off SDC needs that file or its procedures in place.
+Views are built from the databases that ``make signoff`` leaves, and ``make views`` fails if sign-off's folder
+was run on another database. ``make release`` runs ``make signoff``, the release bars at both levels and
+``make views`` in one go, which took 2 h 47 min on 8 threads. The planes' constraints source the sign-off
+command's own SDC helpers (``/opt/signoff/sdc.tcl``), so reading the hand-off SDC needs that file or its
+procedures in place.
 
 Status
 ------

@@ -49,7 +49,8 @@ seal ring and fill, ``signoff run`` at each level and the project's own checks),
 
 The databases are bit for bit those of run R5 (commit 333dec6, the same flow): the chip's and the plane's
 ``6_final.odb`` and the chip's DEF have the same checksums, and every figure below equals R5's. The clone had
-no ``../shared/lock``, so ``lock`` was not applicable there; ``signoff lock`` passes in the working tree.
+no copy of the specification's locked files beside it, so ``lock`` was not applicable there; ``signoff lock``
+passes in the working tree.
 
 Verdicts
 --------

@@ -38,8 +38,8 @@ folder: the first whole run at the 52% outline, with the plane's antenna areas i
      - 17 min
      - 17 of 18 pass; the clock report's self-test fails
 
-The clone had no ``../shared/lock``, so ``lock`` was not applicable there; ``signoff lock`` passes in the
-working tree.
+The clone had no copy of the specification's locked files beside it, so ``lock`` was not applicable there;
+``signoff lock`` passes in the working tree.
 
 Plane
 -----

@@ -38,8 +38,8 @@ from which the chip's rows of ``runs/signoff.csv`` were recorded. It started at 
      - 11 min
      - 18 of 18 pass
 
-The clone had no ``../shared/lock``, so ``lock`` was not applicable there; ``signoff lock`` passes in the
-working tree.
+The clone had no copy of the specification's locked files beside it, so ``lock`` was not applicable there;
+``signoff lock`` passes in the working tree.
 
 Chip
 ----
