@@ -167,13 +167,158 @@ before the next line. ``LREQ`` rises when the chip has finished sending the prev
 flush, to the planes. It falls when the first pixel of the permitted line leaves the input FIFO, a few
 cycles after the line starts. Because a line may only start once the previous line has been fully
 processed, the input FIFO never holds more than the pixels that arrive during one line's lead-in of
-``REACH`` core cycles, and it cannot overflow when this rule is kept.
+``REACH`` core cycles, and it cannot overflow when this rule is kept and ``PCLK`` runs.
 
 The gap between lines is then about ``REACH`` plus 15 ``VCLK`` cycles, so with lines of 10,240 pixels the
 chip accepts about 95.5 Mpix/s per plane (the measured figure is in the run records). Shorter lines lose a
 larger share to the gap.
 
 ``LREQ`` is low during reset and until every video port has opened.
+
+Input FIFO overflow
+-------------------
+
+The input FIFO holds 64 words between the video capture and the dispatcher, and the dispatcher holds one
+more word at its head. A word is a pixel of a line, with flags for the line's first pixel, a page start and
+``VID_PSYNC``, or the end of a line (the word format is in the plan, section "Chip data path"). The FIFO
+fills only when the ``LREQ`` rule is broken (a page abort, for example) or when the dispatcher has to wait
+for a long time, as it does when ``PCLK`` stops while lines arrive. A word that meets a full FIFO is dropped
+and sets the overflow event in that cycle. What happens after that differs between the releases.
+
+On a line that has output (the fifth line of a page and later), each column from ``REACH`` on and each of
+the line's ``REACH`` flush columns claims one word of the output FIFO, which takes 32 claimed words that
+``PCLK`` has not yet sent. With ``PCLK`` stopped, the dispatcher therefore waits once 32 words are claimed,
+with the next word at its head. The FIFO behind the head then takes exactly 64 more words, and the next word
+is the first to meet a full FIFO.
+
+Release 1.0
+~~~~~~~~~~~
+
+Only the overflow event records the drop, and the words already queued are kept. A dropped pixel moves every
+later pixel of its line one column to the left. When the dropped words include a line's end word, the
+dispatcher waits for that end word, or for the next line's first word, before it finishes the line. ``LREQ``
+only rises between lines, so a raster controller that keeps the rule then never sends another line, and only
+the soft reset recovers.
+
+Release 1.1
+~~~~~~~~~~~
+
+From release 1.1 the chip recovers by itself, and no pixel that follows a drop is placed in a wrong column.
+
+The video capture marks a drop in the word stream, so that the dispatcher finds the loss at its place among
+the queued words. The FIFO may still hold up to 64 older words when a word is dropped, and these may belong
+to the previous line, so only the FIFO's order shows which line lost words.
+
+- A dropped word is replaced by a mark in the capture's output register in the next cycle. A word that
+  arrives in that cycle is dropped too and counted into the mark.
+- The mark is written in the first cycle in which the FIFO has room, whether or not more words arrive.
+  Every word that arrives while it waits is dropped and counted into it.
+- The word that arrives in the cycle in which the mark is written is stored normally.
+
+A mark records the lost stretch, which is every word dropped since the last word stored:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mark
+     - Word
+     - Carries
+   * - line mark
+     - 0xC0 + 8 x ``HIGH`` + ``LOW``
+     - ``HIGH``, the number of lost line starts with ``VID_PSYNC`` high, and ``LOW``, the number with
+       ``VID_PSYNC`` low, each 0 to 7
+   * - page mark
+     - 0xA0 + ``HIGH``
+     - a lost page start, and ``HIGH``, the number of lost line starts with ``VID_PSYNC`` high that follow
+       it, 0 to 31
+
+A line start with ``VID_PSYNC`` high that follows one with ``VID_PSYNC`` low is always a page start, so a
+line mark's high lines come before its low lines. When a stretch holds a page start, the capture writes a
+line mark for what was lost before the page start, if anything was, and then a page mark. A line mark with
+both counts 0 means that only pixels or end words were lost.
+
+A count stops at its maximum, and the lines beyond it are not made. Every later line of the page then sits
+that many rows higher, and the page is that many lines short. Line starts with ``VID_PSYNC`` low after a
+lost page start are not counted, and neither is a second page start in the same stretch, while high line
+starts after it are counted into the first page mark. These cases lose a whole page inside one stretch,
+and the page after the next received page start is correct again. Write the soft reset if your controller
+can lose that much.
+
+The dispatcher acts on a mark as follows:
+
+- A mark inside a line ends that line. The rest of the broken line is discarded, and the line is completed
+  with white to the line length, as a short line is. The short-line event is never set by a line that a mark
+  ends. A line whose end word alone was lost keeps all its pixels.
+- Once a line's source has ended, the dispatcher discards every word up to the next line's first word or
+  mark, while the line is still being sent. This keeps the FIFO from filling again behind a mark. The long-
+  line event is not set by these words.
+- A mark that arrives after a line's source has ended (behind discarded words, for example) only adds its
+  lost line starts. It never ends or pads a line.
+- Once the current line has been flushed, each lost line start gives one line, in the order in which the
+  lines were lost, exactly as the line would have given with all its pixels white. A lost line with
+  ``VID_PSYNC`` high gives a white page line inside a page, and nothing outside one. A lost line with
+  ``VID_PSYNC`` low ends the page, and gives a white closing line while closing lines are due. A lost page
+  start starts the page as a received one does. The dispatcher waits for the previous page to leave the
+  planes, loads a committed shadow set at the moment the page's first line starts, sets the page-start
+  event, and sends the page's first line in white. Every later line therefore keeps its row, the page keeps
+  its line count, and the page's last image lines and its four closing lines leave as they would have.
+
+``LREQ`` rises between lines once the last permit has been used, no line made for a lost line start is
+still due, the input FIFO is empty, and the capture holds no mark, for two ``CLK`` cycles running. A line
+made for a lost line start takes the permit of that line. ``LREQ`` therefore stays low through a broken line
+and the lines that its marks add, and rises once after them. A controller that keeps the rule from then on
+has its next line processed normally. In normal operation the two cycles delay ``LREQ`` by two ``CLK``
+cycles against release 1.0.
+
+The four planes receive the same pixels in the same columns on every line, so registration between colors
+holds. The following table gives the outcome of each kind of drop, with N the line that loses words. The
+outcomes assume that the controller keeps the ``LREQ`` rule after its violation, and that the made lines are
+within the counts above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Outcome in release 1.1
+   * - Pixels in mid-line
+     - Line N is cut at the first lost pixel and completed with white. The words of N that arrive after the
+       mark are discarded.
+   * - The last pixel of N
+     - The column of the lost pixel is white if it lies below ``LEN``. A lost pixel at ``LEN`` or beyond
+       changes nothing.
+   * - The end word of N, with two or more cycles of ``VID_LSYNC`` low before line N + 1
+     - Line N is sent with all its pixels, and ``LREQ`` rises after it.
+   * - The end word of N, with one cycle of ``VID_LSYNC`` low before line N + 1
+     - The first word of N + 1 arrives in the cycle after the drop, so it is lost too, as in the next row.
+   * - The end word of N and the first word of N + 1 (two broken lines in a row)
+     - N is completed with white if pixels were lost, and N + 1 is a white line in the row that it would have
+       had. The rest of N + 1 is discarded. Line N + 2 is processed normally.
+   * - The first word of a line (not a page start)
+     - The line is white and keeps its row.
+   * - The first word of a page
+     - The page starts at the mark, with its shadow set loaded and the page-start event set, and its first
+       line is white.
+   * - A stretch that spans a page start
+     - The previous page's lost image lines are white, its lost closing lines are sent as closing lines, and
+       the new page starts at the page mark, as above.
+   * - Words of a closing line
+     - The closing line is white anyway. A lost closing line start still gives its closing line, so the
+       page's last image lines leave and the page-done event is set as without the drop.
+   * - Words that arrive while the dispatcher waits for the previous page to leave the planes (page start
+       pending)
+     - The page's first line is cut at the first lost word and completed with white.
+   * - A word in the same ``VCLK`` cycle as the assertion of ``RST_N`` or the soft reset
+     - The reset clears the pending mark with the rest of the video path. The overflow event is set if the
+       word was dropped before the reset took effect (``RST_N`` then clears it, the soft reset keeps it).
+       Nothing of the lost stretch remains, and the next page must start as after ``RST_N``.
+   * - Lines sent while a video domain is held in reset (its clock stopped during a reset)
+     - With the ``VCLK`` side or the dispatcher in reset, the video port is closed and no word is taken or
+       dropped. With only the ``PCLK`` side in reset, the port is open but the dispatcher waits and ``LREQ``
+       stays low, so words of a line sent against the rule fill the FIFO and are dropped and marked as in any
+       other case. The dispatcher acts on them once the ``PCLK`` side has left reset.
+
+The capture's pending mark is part of the video path, so ``RST_N`` and the soft reset clear it in the same
+way as the FIFOs.
 
 Code output
 -----------
@@ -328,7 +473,7 @@ The line length in use is clamped to 64 to 10,240 when it is loaded. The reset v
    * - ``INT_STATUS`` bit
      - Event
    * - 0
-     - input FIFO overflow, a pixel was lost
+     - input FIFO overflow, a word was lost
    * - 1
      - output FIFO underflow inside a line
    * - 2
@@ -414,9 +559,11 @@ When requests meet
      - the toggle is taken as the current state, so no earlier request is repeated
    * - A soft reset written during an SPI frame
      - the frame completes normally, because the SPI port is outside the video path
-   * - A line that starts while ``LREQ`` is low, or a second line after one rising edge
-     - not allowed; a word that meets a full input FIFO is dropped and sets the overflow event, while
-       the words already queued are kept; write the soft reset to recover
+   * - A line that starts while ``LREQ`` is low, or a second line after one rising edge, or lines that
+       arrive while ``PCLK`` is stopped
+     - a line against the rule is not allowed; a word that meets a full input FIFO is dropped and sets the
+       overflow event, while the words already queued are kept. Release 1.0 needs the soft reset to
+       recover, and release 1.1 recovers by itself, as "Input FIFO overflow" describes
    * - ``RST_N`` pulsed while ``CLK`` is stopped
      - when ``CLK`` starts, the cleared SPI request may be taken once, as a write of 0 to ``ID``, which
        has no effect

@@ -125,7 +125,22 @@ Chip data path
 
 Six flops at the west pads sample the video on ``VCLK``. The capture logic writes pixel words, one end word
 after each line, and the line's page flags into a 64-word asynchronous FIFO with Gray pointers, which
-crosses into ``CLK``.
+crosses into ``CLK``. The capture's output register holds the word for one cycle before the FIFO takes it,
+and the dispatcher holds the word at the FIFO's head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 7 to 0
+   * - Pixel
+     - 0, first pixel of a line, page start, ``VID_PSYNC`` (on a first pixel), K, Y, M, C
+   * - Line end
+     - 0x80, written in the first cycle with ``VID_LSYNC`` low
+   * - Line mark (release 1.1)
+     - 1, 1, three bits of lost high line starts, three bits of lost low line starts
+   * - Page mark (release 1.1)
+     - 1, 0, 1, five bits of lost high line starts after a lost page start
 
 The dispatcher pops one word per cycle and sends the same word to all four planes, so the planes run in
 lockstep. It sends each line with exactly ``LEN`` pixels and then ``REACH`` flush columns, and the four

@@ -11,7 +11,7 @@ each), under a top level (`sezana_chip`) with the shared logic and a 70-pad ring
 
 ## Release 1.0
 
-Release 1.0 is commit 7fea27a, tagged `v1.0`. Its figures come from run R6 (`runs/release_1.0.rst`):
+Release 1.0 is commit 7fea27a. Its figures come from run R6 (`runs/release_1.0.rst`):
 `make release JOBS=8` in a clean clone of that commit, with `build/` linked to an empty folder. The run
 built both levels from the sources to GDS, ran `signoff run` at each level and the project's own checks,
 then `signoff run --release` at both levels and `make views`.
