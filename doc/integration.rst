@@ -331,15 +331,24 @@ first.
    * - SPEF
      - one file per extraction corner, from sign-off's own extraction
    * - SDC
-     - one file per mode (``func``, ``shift``)
+     - at the chip one file per mode (``func``, ``shift``), at the plane one file per mode and corner
    * - manifest
      - every file with its size, the database or source it came from, and the commit
 
 Views are built from the databases that ``make signoff`` leaves, and ``make views`` fails if sign-off's folder
 was run on another database. ``make release`` runs ``make signoff``, the release bars at both levels and
-``make views`` in one go, which took 2 h 47 min on 8 threads. The planes' constraints source the sign-off
-command's own SDC helpers (``/opt/signoff/sdc.tcl``), so reading the hand-off SDC needs that file or its
-procedures in place.
+``make views`` in one go, which took 2 h 47 min on 8 threads.
+
+The SDC files of the views stand alone and source nothing. The plane's budgets count from the mean ``CLK``
+arrival at its registers, which its own constraints find with a helper of the sign-off command. In the views
+this is written out as a reference pin, the clock pin of the register nearest that mean, and the register
+differs between corners. Read ``ret_plane_MODE_CORNER.sdc`` with the Liberty and SPEF of the same corner, and
+time each corner in a session of its own. The chip's SDC is the same at every corner.
+
+``make views`` writes the reference pins in a session that reads the plane's own constraints, and requires
+them to be the pins that sign-off timed with. It then reads every SDC back with the sign-off command's folder
+hidden from the session, fails if an SDC sources any file outside the views folder, and requires every port
+of the plane to have the same setup and hold slack as with its own constraints, to the picosecond.
 
 Status
 ------

@@ -247,7 +247,8 @@ Area is the die. The records below give the cause and fix of each.
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
 (C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``closure.rst`` (P6, P7, C14 to C16 and the shift hold
-trial S1), ``signoff_r4.rst`` (R4 and T1), ``signoff_r5.rst`` (R5), ``release_1.0.rst`` (R6, release 1.0), ``own_checks.rst`` (C10).
+trial S1), ``signoff_r4.rst`` (R4 and T1), ``signoff_r5.rst`` (R5), ``release_1.0.rst`` (R6, release 1.0), ``own_checks.rst`` (C10),
+``flat_timing_parasitics.rst`` (flat timing and clock arrivals of R6's databases with sign-off's parasitics).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
 ``chip_route.png`` (C4 routed), ``chip_place_r4.png`` (R4 placed) and ``chip_final.png`` (R5 after the
 ECO, bit for bit R6's; R4's and R3's pictures before it), each drawn by

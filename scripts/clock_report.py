@@ -257,19 +257,23 @@ def write_report(path, arguments, sessions, results, failures):
     lines = ["Clock arrivals on the flat die", "==============================", ""]
     lines += [
         "Each mode and corner is one session on the flat die: the chip's routed netlist with the plane's gate",
-        "netlist in its four instances, both SPEF files, the mode's constraints and propagated clocks. An",
-        "arrival is the clock's latency at a register clock pin from the clock's edge at its source port,",
-        "taken midway between the early and the late arrival (5% derates both ways), as sign-off takes it.",
-        "Times are in ns.",
+        "netlist in its four instances, sign-off's SPEF of both levels at the session's corner, the mode's",
+        "constraints and propagated clocks. An arrival is the clock's latency at a register clock pin from the",
+        "clock's edge at its source port, taken midway between the early and the late arrival (5% derates both",
+        "ways), as sign-off takes it. Times are in ns.",
         "",
         "Inputs:",
         "",
     ]
     for name, label in (("chip_netlist", "chip netlist"), ("chip_spef", "chip SPEF"),
                         ("plane_netlist", "plane netlist"), ("plane_spef", "plane SPEF")):
-        source, modified = arguments.sources[name]
-        stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
-        lines.append(f"- {label}: {os.path.relpath(source, ROOT)} (written {stamp})")
+        sources = arguments.sources[name]
+        if not isinstance(sources, dict):
+            sources = {"": sources}
+        for corner, (source, modified) in sources.items():
+            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
+            at = f" at {corner}" if corner else ""
+            lines.append(f"- {label}{at}: {os.path.relpath(source, ROOT)} (written {stamp})")
 
     # Insertion delay
     lines += ["", "Insertion delay", "---------------", ""]
@@ -438,10 +442,14 @@ def write_figures(path, sessions, results):
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description="Clock insertion delay, port register skew and forwarded clocks "
                                                  "on the flat die")
-    parser.add_argument("--chip-netlist", default=os.path.join(ROOT, flat.CHIP_RESULTS, "6_final.v"))
-    parser.add_argument("--chip-spef", default=os.path.join(ROOT, flat.CHIP_RESULTS, "6_final.spef"))
+    parser.add_argument("--variant", default=flat.CHIP_VARIANT, help="the chip's flow variant")
+    parser.add_argument("--signoff-dir", help="the chip's sign-off folder (default: build/signoff/chip for the "
+                                              f"{flat.CHIP_VARIANT} variant, else build/signoff/chip-VARIANT)")
+    parser.add_argument("--plane-signoff-dir", default=os.path.join(ROOT, flat.PLANE_SIGNOFF))
+    parser.add_argument("--chip-netlist", help="default: 6_final.v of the variant")
+    parser.add_argument("--chip-spef", help="one chip SPEF for every corner, in place of sign-off's")
     parser.add_argument("--plane-netlist", default=os.path.join(ROOT, flat.PLANE_RESULTS, "6_final.v"))
-    parser.add_argument("--plane-spef", default=os.path.join(ROOT, flat.PLANE_RESULTS, "6_final.spef"))
+    parser.add_argument("--plane-spef", help="one plane SPEF for every corner, in place of sign-off's")
     parser.add_argument("--sram-lib-dir", default=os.path.join(ROOT, "build/flow/kit"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/clocks"))
     parser.add_argument("--modes", nargs="+", choices=flat.MODES, default=flat.MODES)
@@ -452,9 +460,26 @@ def parse_arguments(argv):
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--self-test", action="store_true", help="check that bad inputs fail")
     arguments = parser.parse_args(argv)
-    for name in ("chip_netlist", "chip_spef", "plane_netlist", "plane_spef", "sram_lib_dir", "out"):
-        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+    if arguments.chip_netlist is None:
+        arguments.chip_netlist = os.path.join(ROOT, flat.CHIP_FLOW, arguments.variant, "6_final.v")
+    if arguments.signoff_dir is None:
+        suffix = "" if arguments.variant == flat.CHIP_VARIANT else f"-{arguments.variant}"
+        arguments.signoff_dir = os.path.join(ROOT, f"build/signoff/chip{suffix}")
+    for name in ("chip_netlist", "chip_spef", "plane_netlist", "plane_spef", "signoff_dir", "plane_signoff_dir",
+                 "sram_lib_dir", "out"):
+        if getattr(arguments, name) is not None:
+            setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
     return arguments
+
+
+# Take sign-off's extraction of each level at each corner, unless a SPEF is named for every corner
+def choose_parasitics(arguments):
+    named = {name: getattr(arguments, name) for name in ("chip_spef", "plane_spef")}
+    if None in named.values():
+        flat.signoff_parasitics(arguments)
+    for name, path in named.items():
+        if path is not None:
+            setattr(arguments, name, path)
 
 
 def main(argv):
@@ -465,6 +490,7 @@ def main(argv):
     report_path = os.path.join(arguments.out, "clock_report.txt")
     started = time.time()
     try:
+        choose_parasitics(arguments)
         flat.check_inputs(arguments)
         flat.snapshot_inputs(arguments)
     except (flat.InputError, OSError) as error:
@@ -555,8 +581,17 @@ def self_test(arguments):
         shutil.rmtree(base)
     os.makedirs(base)
     script = os.path.abspath(__file__)
+    try:
+        arguments.corners = ["slow"]
+        choose_parasitics(arguments)
+    except (flat.InputError, OSError) as error:
+        say(f"self-test: FAIL {error}")
+        return 1
+    chip_spef = flat.spef_of(arguments, "chip_spef", "slow")
+    plane_spef = flat.spef_of(arguments, "plane_spef", "slow")
+    say(f"self-test: slow corner SPEF {os.path.relpath(chip_spef, ROOT)} and {os.path.relpath(plane_spef, ROOT)}")
     common = ["--chip-netlist", arguments.chip_netlist, "--plane-netlist", arguments.plane_netlist,
-              "--plane-spef", arguments.plane_spef, "--sram-lib-dir", arguments.sram_lib_dir, "--sta", arguments.sta,
+              "--plane-spef", plane_spef, "--sram-lib-dir", arguments.sram_lib_dir, "--sta", arguments.sta,
               "--threads", str(arguments.threads)]
 
     # Make the leaf clock net of the east code registers highly resistive, as a failed via would
@@ -564,7 +599,7 @@ def self_test(arguments):
     say(f"self-test: writing a chip SPEF with {SLOW_OHMS:.0f} ohm resistors in the clock net of the east code "
         "registers")
     try:
-        slow_clock_net(arguments.chip_spef, slow_spef, "u_port_east.code_low[0]$_DFF_PN0_", SLOW_OHMS)
+        slow_clock_net(chip_spef, slow_spef, "u_port_east.code_low[0]$_DFF_PN0_", SLOW_OHMS)
     except (flat.InputError, OSError) as error:
         say(f"self-test: FAIL {error}")
         return 1
@@ -575,7 +610,7 @@ def self_test(arguments):
     slow_failures = ["port skew: func slow codes against PCLK: u_port_east.code_low["]
     cases = [
         ("a missing chip SPEF", ["--chip-spef", os.path.join(base, "missing.spef")], ["missing or empty input"], []),
-        ("the unchanged chip SPEF", ["--chip-spef", arguments.chip_spef] + one_session, [], slow_failures),
+        ("the unchanged chip SPEF", ["--chip-spef", chip_spef] + one_session, [], slow_failures),
         ("a slow clock net at the east code registers", ["--chip-spef", slow_spef] + one_session, slow_failures, []),
     ]
     passed = True

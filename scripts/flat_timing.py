@@ -2,6 +2,8 @@
 # Flat timing of the whole die
 
 import argparse
+import hashlib
+import json
 import os
 import re
 import shutil
@@ -11,10 +13,14 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHIP_RESULTS = "build/flow/chip/results/ihp-sg13g2/chip/eco"
+CHIP_FLOW = "build/flow/chip/results/ihp-sg13g2/chip"
+CHIP_VARIANT = "eco"
+CHIP_RESULTS = os.path.join(CHIP_FLOW, CHIP_VARIANT)
 PLANE_RESULTS = "build/flow/plane/results/ihp-sg13g2/plane/base"
+PLANE_SIGNOFF = "build/signoff/plane"
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m55C"}
+EXTRACTION_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
 PLANES = ["u_plane_c", "u_plane_m", "u_plane_y", "u_plane_k"]
@@ -52,15 +58,49 @@ class Session:
 
 # Inputs
 
+def spef_of(arguments, name, corner):
+    """The SPEF of a level at a corner: one file for every corner, or one file a corner."""
+    spef = getattr(arguments, name)
+    return spef[corner] if isinstance(spef, dict) else spef
+
+
+def sha256(path):
+    with open(path, "rb") as handle:
+        return hashlib.file_digest(handle, "sha256").hexdigest()
+
+
+# Take sign-off's extraction of each level at each corner, from a sign-off run on the database beside the netlist
+def signoff_parasitics(arguments):
+    levels = [("chip", arguments.chip_netlist, arguments.signoff_dir),
+              ("plane", arguments.plane_netlist, arguments.plane_signoff_dir)]
+    for level, netlist, folder in levels:
+        report = os.path.join(folder, "report.json")
+        if not os.path.isfile(report):
+            raise InputError(f"missing sign-off report {report}")
+        database = os.path.join(os.path.dirname(netlist), "6_final.odb")
+        if not os.path.isfile(database):
+            raise InputError(f"missing database {database} beside the {level} netlist")
+        with open(report) as handle:
+            digests = set(json.load(handle).get("inputs", {}).values())
+        if sha256(database) not in digests:
+            raise InputError(f"{folder} was signed off on another database than {database}")
+        say(f"flat timing: {level} parasitics from {os.path.relpath(folder, ROOT)}, signed off on "
+            f"{os.path.relpath(database, ROOT)}")
+        setattr(arguments, f"{level}_spef", {
+            corner: os.path.join(folder, "parasitics", f"{EXTRACTION_CORNERS[corner]}.spef")
+            for corner in arguments.corners})
+
+
 def check_inputs(arguments):
     say("flat timing: checking the inputs")
     expected = [
         (arguments.chip_netlist, "module sezana_chip"),
         (arguments.plane_netlist, "module ret_plane"),
-        (arguments.chip_spef, '*DESIGN "sezana_chip"'),
-        (arguments.plane_spef, '*DESIGN "ret_plane"'),
     ]
-    for path, marker in expected:
+    for corner in arguments.corners:
+        expected.append((spef_of(arguments, "chip_spef", corner), '*DESIGN "sezana_chip"'))
+        expected.append((spef_of(arguments, "plane_spef", corner), '*DESIGN "ret_plane"'))
+    for path, marker in dict(expected).items():
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             raise InputError(f"missing or empty input {path}")
         with open(path, errors="replace") as handle:
@@ -83,16 +123,28 @@ def check_inputs(arguments):
 # Copy the inputs, since the flow may replace them while the sessions run
 def snapshot_inputs(arguments):
     folder = os.path.join(arguments.out, "inputs")
-    os.makedirs(folder, exist_ok=True)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
     arguments.sources = {}
+
+    def copy(name, source, suffix):
+        target = os.path.join(folder, name + suffix + os.path.splitext(source)[1])
+        shutil.copy2(source, target)
+        written = time.ctime(os.path.getmtime(source))
+        say(f"flat timing: {name.replace('_', ' ')}{suffix.replace('_', ' ')} {os.path.relpath(source, ROOT)}, "
+            f"written {written}")
+        return target, (source, os.path.getmtime(source))
+
     for name in ("chip_netlist", "chip_spef", "plane_netlist", "plane_spef"):
         source = getattr(arguments, name)
-        copy = os.path.join(folder, name + os.path.splitext(source)[1])
-        shutil.copy2(source, copy)
-        arguments.sources[name] = (source, os.path.getmtime(source))
-        setattr(arguments, name, copy)
-        written = time.ctime(os.path.getmtime(source))
-        say(f"flat timing: {name.replace('_', ' ')} {os.path.relpath(source, ROOT)}, written {written}")
+        if isinstance(source, dict):
+            copies = {corner: copy(name, path, f"_{corner}") for corner, path in source.items()}
+            arguments.sources[name] = {corner: found for corner, (_, found) in copies.items()}
+            setattr(arguments, name, {corner: target for corner, (target, _) in copies.items()})
+        else:
+            target, arguments.sources[name] = copy(name, source, "")
+            setattr(arguments, name, target)
 
 
 # Sessions
@@ -111,9 +163,9 @@ def start_session(session, arguments, script, label, level):
         "FLAT_CORNER": session.corner,
         "FLAT_OUT": session.directory,
         "CHIP_NETLIST": arguments.chip_netlist,
-        "CHIP_SPEF": arguments.chip_spef,
+        "CHIP_SPEF": spef_of(arguments, "chip_spef", session.corner),
         "PLANE_NETLIST": arguments.plane_netlist,
-        "PLANE_SPEF": arguments.plane_spef,
+        "PLANE_SPEF": spef_of(arguments, "plane_spef", session.corner),
     })
     command = [arguments.sta, "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit",
                os.path.join(ROOT, "scripts", script)]
@@ -182,21 +234,26 @@ def table(header, rows):
 def write_summary(path, arguments, chip_sessions, plane_sessions, failures):
     lines = ["Flat timing of sezana_chip", "==========================", ""]
     lines += [
-        "The chip's netlist is linked with the plane's gate netlist in each of the four plane instances and",
-        "annotated with the chip's SPEF and with the plane's SPEF under each instance path. Clocks are",
-        "propagated, one corner is loaded in each session, and the derates and uncertainties are those of the",
-        "mode's constraints. Slacks are in ns. The electrical misses in parentheses are at the output pads' board",
-        "side, where the 10 pF load is above the pad's own Liberty limit. Diodes added counts the antenna diodes",
-        "that a SPEF connects and the netlist leaves out, which each session adds as loads before reading it.",
+        "The chip's netlist is linked with the plane's gate netlist in each of the four plane instances. Each",
+        "session loads one corner and annotates the die with sign-off's extraction of the chip at that corner, and",
+        "with sign-off's extraction of the plane at that corner under each instance path. Clocks are propagated,",
+        "and the derates and uncertainties are those of the mode's constraints. Slacks are in ns. The electrical",
+        "misses in parentheses are at the output pads' board side, where the 10 pF load is above the pad's own",
+        "Liberty limit. Diodes added counts the antenna diodes that a SPEF connects and the netlist leaves out,",
+        "which each session adds as loads before reading it.",
         "",
         "Inputs:",
         "",
     ]
     for name, label in (("chip_netlist", "chip netlist"), ("chip_spef", "chip SPEF"),
                         ("plane_netlist", "plane netlist"), ("plane_spef", "plane SPEF")):
-        source, modified = arguments.sources[name]
-        stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
-        lines.append(f"- {label}: {os.path.relpath(source, ROOT)} (written {stamp})")
+        sources = arguments.sources[name]
+        if not isinstance(sources, dict):
+            sources = {"": sources}
+        for corner, (source, modified) in sources.items():
+            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
+            at = f" at {corner}" if corner else ""
+            lines.append(f"- {label}{at}: {os.path.relpath(source, ROOT)} (written {stamp})")
     lines += ["", "Results", "-------", ""]
 
     header = ["Mode", "Corner", "Setup", "Hold", "Recovery", "Removal", "Failing (max, min)", "Slew", "Cap",
@@ -264,10 +321,12 @@ def write_summary(path, arguments, chip_sessions, plane_sessions, failures):
 
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description="Flat timing of the chip with the plane's netlist in place")
-    parser.add_argument("--chip-netlist", default=os.path.join(ROOT, CHIP_RESULTS, "6_final.v"))
-    parser.add_argument("--chip-spef", default=os.path.join(ROOT, CHIP_RESULTS, "6_final.spef"))
+    parser.add_argument("--variant", default=CHIP_VARIANT, help="the chip's flow variant")
+    parser.add_argument("--signoff-dir", help="the chip's sign-off folder (default: build/signoff/chip for the "
+                                              f"{CHIP_VARIANT} variant, else build/signoff/chip-VARIANT)")
+    parser.add_argument("--chip-netlist", help="default: 6_final.v of the variant")
     parser.add_argument("--plane-netlist", default=os.path.join(ROOT, PLANE_RESULTS, "6_final.v"))
-    parser.add_argument("--plane-spef", default=os.path.join(ROOT, PLANE_RESULTS, "6_final.spef"))
+    parser.add_argument("--plane-signoff-dir", default=os.path.join(ROOT, PLANE_SIGNOFF))
     parser.add_argument("--sram-lib-dir", default=os.path.join(ROOT, "build/flow/kit"))
     parser.add_argument("--out", default=os.path.join(ROOT, "build/sta3"))
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
@@ -279,7 +338,12 @@ def parse_arguments(argv):
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--self-test", action="store_true", help="check that bad inputs fail")
     arguments = parser.parse_args(argv)
-    for name in ("chip_netlist", "chip_spef", "plane_netlist", "plane_spef", "sram_lib_dir", "out"):
+    if arguments.chip_netlist is None:
+        arguments.chip_netlist = os.path.join(ROOT, CHIP_FLOW, arguments.variant, "6_final.v")
+    if arguments.signoff_dir is None:
+        suffix = "" if arguments.variant == CHIP_VARIANT else f"-{arguments.variant}"
+        arguments.signoff_dir = os.path.join(ROOT, f"build/signoff/chip{suffix}")
+    for name in ("chip_netlist", "plane_netlist", "signoff_dir", "plane_signoff_dir", "sram_lib_dir", "out"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
     return arguments
 
@@ -291,6 +355,7 @@ def main(argv):
     os.makedirs(arguments.out, exist_ok=True)
     summary_path = os.path.join(arguments.out, "flat_timing.txt")
     try:
+        signoff_parasitics(arguments)
         check_inputs(arguments)
         snapshot_inputs(arguments)
     except (InputError, OSError) as error:
@@ -335,25 +400,78 @@ def self_test(arguments):
     os.makedirs(base)
     script = os.path.abspath(__file__)
     common = ["--chip-netlist", arguments.chip_netlist, "--plane-netlist", arguments.plane_netlist,
-              "--sram-lib-dir", arguments.sram_lib_dir, "--sta", arguments.sta]
+              "--sram-lib-dir", arguments.sram_lib_dir, "--sta", arguments.sta, "--threads", str(arguments.threads)]
 
-    # Write a plane SPEF that keeps only its first net
-    short_spef = os.path.join(base, "short_plane.spef")
-    with open(arguments.plane_spef) as source, open(short_spef, "w") as target:
-        for line in source:
-            target.write(line)
+    # Lay out a sign-off folder that links to the real report and SPEF files, with some corners left out or edited
+    def signoff_copy(name, source, corners, edits=None, report=None):
+        folder = os.path.join(base, name)
+        os.makedirs(os.path.join(folder, "parasitics"))
+        if report is None:
+            os.symlink(os.path.join(source, "report.json"), os.path.join(folder, "report.json"))
+        else:
+            with open(os.path.join(folder, "report.json"), "w") as handle:
+                json.dump(report, handle)
+        for corner in corners:
+            spef = f"{EXTRACTION_CORNERS[corner]}.spef"
+            original = os.path.join(source, "parasitics", spef)
+            target = os.path.join(folder, "parasitics", spef)
+            if edits and corner in edits:
+                with open(original) as reader, open(target, "w") as writer:
+                    writer.writelines(edits[corner](reader))
+            else:
+                os.symlink(original, target)
+        return folder
+
+    # Keep only the first net of a SPEF
+    def first_net(lines):
+        for line in lines:
+            yield line
             if line.startswith("*END"):
                 break
 
+    # Rename the first net that the SPEF annotates, so that its parasitics fit no net of the netlist
+    def renamed_net(lines):
+        lines = list(lines)
+        net = next(line.split()[1] for line in lines if line.startswith("*D_NET "))
+        for index, line in enumerate(lines):
+            if line.startswith(net + " "):
+                lines[index] = line.rstrip("\n") + "_renamed\n"
+                say(f"self-test: renamed net {line.split()[1]} ({net}) in the fast chip SPEF")
+                return lines
+        raise InputError(f"no name map entry for {net}")
+
+    chip_source = arguments.signoff_dir
+    plane_source = arguments.plane_signoff_dir
+
+    # Blank the digest of the chip's database in a copy of its report
+    with open(os.path.join(chip_source, "report.json")) as handle:
+        report = json.load(handle)
+    database = sha256(os.path.join(os.path.dirname(arguments.chip_netlist), "6_final.odb"))
+    report["inputs"] = {name: "0" * 64 if digest == database else digest
+                        for name, digest in report.get("inputs", {}).items()}
+    one_corner = ["--modes", "func", "--corners", "slow", "--no-plane-alone", "--jobs", "1"]
+    both_corners = ["--modes", "func", "--no-plane-alone", "--jobs", str(arguments.jobs)]
     cases = [
-        ("a missing chip SPEF", ["--chip-spef", os.path.join(base, "missing.spef"),
-                                 "--plane-spef", arguments.plane_spef], "missing or empty input"),
-        ("a plane SPEF with one net", ["--chip-spef", arguments.chip_spef, "--plane-spef", short_spef,
-                                       "--modes", "func", "--corners", "slow", "--no-plane-alone", "--jobs", "1"],
-         "nets lack parasitics"),
+        ("a chip sign-off folder without the fast SPEF",
+         ["--signoff-dir", signoff_copy("chip_no_fast", chip_source, ["slow"]), "--plane-signoff-dir", plane_source],
+         ["missing or empty input", "chip_no_fast/parasitics/fast_1p32V_m40C.spef"], []),
+        ("a plane sign-off folder without the slow SPEF",
+         ["--signoff-dir", chip_source, "--plane-signoff-dir", signoff_copy("plane_no_slow", plane_source, ["fast"])],
+         ["missing or empty input", "plane_no_slow/parasitics/slow_1p08V_125C.spef"], []),
+        ("a chip sign-off folder of another database",
+         ["--signoff-dir", signoff_copy("chip_other", chip_source, ["slow", "fast"], report=report),
+          "--plane-signoff-dir", plane_source], ["was signed off on another database"], []),
+        ("a fast chip SPEF with a renamed net",
+         ["--signoff-dir", signoff_copy("chip_renamed", chip_source, ["slow", "fast"], {"fast": renamed_net}),
+          "--plane-signoff-dir", plane_source] + both_corners,
+         ["chip func fast: ", "SPEF lines do not fit the netlist"], ["chip func slow: "]),
+        ("a slow plane SPEF with one net",
+         ["--signoff-dir", chip_source,
+          "--plane-signoff-dir", signoff_copy("plane_short", plane_source, ["slow", "fast"], {"slow": first_net})]
+         + one_corner, ["chip func slow: ", "nets lack parasitics"], []),
     ]
     passed = True
-    for index, (label, extra, expected) in enumerate(cases):
+    for index, (label, extra, expected, absent) in enumerate(cases):
         out = os.path.join(base, f"case{index}")
         say(f"self-test: {label}")
         result = subprocess.run([sys.executable, script, "--out", out] + common + extra,
@@ -365,10 +483,13 @@ def self_test(arguments):
         if os.path.isfile(summary_path):
             with open(summary_path) as handle:
                 summary = handle.read()
-        if result.returncode != 0 and expected in summary:
-            say(f"self-test: PASS {label} failed the run with '{expected}'")
+        missing = [text for text in expected if text not in summary]
+        present = [text for text in absent if text in summary]
+        if result.returncode != 0 and not missing and not present:
+            say(f"self-test: PASS {label} failed the run with " + ", ".join(f"'{text}'" for text in expected))
         else:
-            say(f"self-test: FAIL {label} gave status {result.returncode} and no '{expected}' in the summary")
+            say(f"self-test: FAIL {label} gave status {result.returncode}, "
+                f"missing {missing} and unexpected {present} in the summary")
             passed = False
     say("self-test: PASS" if passed else "self-test: FAIL")
     return 0 if passed else 1

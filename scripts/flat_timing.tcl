@@ -130,7 +130,9 @@ proc restore_spef_cells {spef prefix} {
   return $restored
 }
 
-# Read the parasitics of the chip and of each plane instance
+# Read the corner's parasitics of the chip and of each plane instance
+puts "flat timing: parasitics of the $corner corner from $::env(PLANE_SPEF)\
+      [expr {$level eq "chip" ? "and $::env(CHIP_SPEF)" : ""}]"
 set restored 0
 if {$level eq "chip"} {
   incr restored [restore_spef_cells $::env(CHIP_SPEF) ""]

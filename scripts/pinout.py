@@ -12,7 +12,8 @@ import tempfile
 import textwrap
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CHIP_ODB = "build/flow/chip/results/ihp-sg13g2/chip/eco/6_final.odb"
+CHIP_FLOW = "build/flow/chip/results/ihp-sg13g2/chip"
+CHIP_VARIANT = "eco"
 TIMING = "build/sta3"
 CORNERS = ["slow", "fast"]
 SIDES = ["West", "East", "North", "South"]
@@ -255,6 +256,21 @@ def budget_text(facts):
 
 # Slacks from flat timing
 
+# Refuse flat timing of another chip than the database's
+def check_timing_source(timing, odb):
+    summary = os.path.join(timing, "flat_timing.txt")
+    if not os.path.isfile(summary):
+        raise PinoutError(f"missing flat timing summary {summary}")
+    with open(summary) as handle:
+        found = re.search(r"^- chip netlist: (\S+) \(", handle.read(), re.MULTILINE)
+    if not found:
+        raise PinoutError(f"{summary} names no chip netlist")
+    netlist = os.path.join(ROOT, found.group(1))
+    if os.path.dirname(os.path.abspath(netlist)) != os.path.dirname(odb):
+        raise PinoutError(f"flat timing in {timing} timed {found.group(1)}, not the chip of "
+                          f"{os.path.relpath(odb, ROOT)}")
+
+
 def read_slacks(path):
     if not os.path.isfile(path):
         raise PinoutError(f"missing slack table {path}")
@@ -485,11 +501,12 @@ def write_document(path, arguments, die, pads, rows, scan_rows, leads, sources):
     lines += [
         "",
         "The budget is the one that the functional constraints apply at the pad. A slack is the worst, in ns, of",
-        "the paths that start or end at the port in flat timing of the routed chip with the flow's extracted",
-        "parasitics, at the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). For a clock pad it is",
-        "the worst of the paths that its clock launches or captures. \"held\" marks a pad that case analysis holds",
-        "constant in the mode, and \"no check\" a hold check that the constraints remove with a written reason. A",
-        "negative slack is a miss that you must close before the chip is signed off.",
+        "the paths that start or end at the port in flat timing of the routed chip, at the slow corner (1.08 V,",
+        "125 C) and the fast corner (1.32 V, -40 C), each with sign-off's extraction of the chip and the plane at",
+        "that corner. For a clock pad it is the worst of the paths that its clock launches or captures. \"held\"",
+        "marks a pad that case analysis holds constant in the mode, and \"no check\" a hold check that the",
+        "constraints remove with a written reason. A negative slack is a miss that you must close before the chip",
+        "is signed off.",
         "",
     ]
     header = ["Pad", "Port", "Side", "Lead", "Position", "Cell", "Dir", "Interface", "Budget", "Setup slow",
@@ -525,6 +542,7 @@ def write_document(path, arguments, die, pads, rows, scan_rows, leads, sources):
 
 def generate(arguments):
     timing = os.path.abspath(arguments.timing)
+    check_timing_source(timing, os.path.abspath(arguments.odb))
     tables = {}
     slack_paths = []
     for mode in ("func", "shift"):
@@ -574,8 +592,13 @@ def self_test(arguments):
             say(f"self-test: FAIL {label} gave a table")
         passed = False
 
-    def copy_tables(name, edit):
+    def copy_tables(name, edit, summary_edit=lambda text: text):
         target = os.path.join(base, name)
+        os.makedirs(target)
+        with open(os.path.join(os.path.abspath(arguments.timing), "flat_timing.txt")) as handle:
+            summary = summary_edit(handle.read())
+        with open(os.path.join(target, "flat_timing.txt"), "w") as handle:
+            handle.write(summary)
         for mode in ("func", "shift"):
             for corner in CORNERS:
                 folder = os.path.join(target, f"{mode}_{corner}")
@@ -595,6 +618,11 @@ def self_test(arguments):
     blank = copy_tables("blank_setup", lambda lines: [
         re.sub(r"^(CODE_K\[3\]\t\w+\t\w+\t)\S+", r"\1none", line) for line in lines])
     expect_failure("a pad with no setup figure", blank, "CODE_K[3] has no setup slack at func_fast")
+
+    # Claim that flat timing ran on another variant's netlist
+    other = copy_tables("other_variant", lambda lines: lines, lambda text: re.sub(
+        r"^(- chip netlist: \S+/)[^/\s]+(/6_final\.v)", r"\1other\2", text, flags=re.MULTILINE))
+    expect_failure("flat timing of another chip variant", other, "/other/6_final.v, not the chip of")
 
     # Build the real lead assignment, which must pass
     say("self-test: the lead assignment from the database")
@@ -645,7 +673,8 @@ def self_test(arguments):
 def main(argv):
     parser = argparse.ArgumentParser(description="Write the pinout table from the routed chip and its flat timing")
     parser.add_argument("--commit", required=True, help="commit of the run, written into the header")
-    parser.add_argument("--odb", default=os.path.join(ROOT, CHIP_ODB))
+    parser.add_argument("--variant", default=CHIP_VARIANT, help="the chip's flow variant")
+    parser.add_argument("--odb", help="default: 6_final.odb of the variant")
     parser.add_argument("--timing", default=os.path.join(ROOT, TIMING), help="folder of scripts/flat_timing.py")
     parser.add_argument("--output", default=os.path.join(ROOT, "doc", "pinout.rst"))
     parser.add_argument("--pads", type=int, default=70, help="pads expected in the ring (0 to skip)")
@@ -653,6 +682,8 @@ def main(argv):
     parser.add_argument("--self-test", action="store_true",
                         help="check that missing figures and crossed bonds stop the table")
     arguments = parser.parse_args(argv)
+    if arguments.odb is None:
+        arguments.odb = os.path.join(ROOT, CHIP_FLOW, arguments.variant, "6_final.odb")
     if arguments.self_test:
         return self_test(arguments)
     try:

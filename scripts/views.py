@@ -14,6 +14,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 SRAM = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 MODES = ["func", "shift"]
+CHIP_FLOW = "build/flow/chip/results/ihp-sg13g2/chip"
+CHIP_VARIANT = "eco"
+
+# The plane's constraints take their port budgets from the sign-off command's own helper, which chip integration
+# does not have. Its calls are written out for each corner, and the read-back runs with its folder hidden.
+SIGNOFF_HELPER = "/opt/signoff/sdc.tcl"
+HELPER_SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
+HELPER_CALL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+HELPER_USE = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::)")
 
 # Liberty corner, sign-off's extraction corner, and the kit's cell, pad and SRAM views
 CORNERS = {
@@ -85,7 +94,10 @@ def level_inputs(level, arguments):
         lefs = [os.path.join(KIT, "lef", f"{SRAM}.lef")]
         planes = []
     else:
-        results, hint = arguments.chip_results, "make chip-sealed"
+        results = arguments.chip_results
+        hint = "make chip-sealed"
+        if arguments.variant != CHIP_VARIANT:
+            hint = f"the chip's flow in variant {arguments.variant}"
         inputs = {"top": "sezana_chip", "gds": os.path.join(results, "6_final_sealed.gds")}
         libraries = [os.path.join(KIT, "lib", CORNERS[corner][2]) for corner in CORNERS]
         planes = [os.path.join(arguments.plane_views, f"ret_plane_{corner}.lib") for corner in CORNERS]
@@ -101,7 +113,8 @@ def level_inputs(level, arguments):
 
     # Sign-off's folder must hold one SPEF a corner, extracted from this very database
     folder = arguments.plane_signoff if level == "plane" else arguments.chip_signoff
-    run = f"signoff run signoff/{level}.toml"
+    variant = "" if level == "plane" or arguments.variant == CHIP_VARIANT else f"_{arguments.variant}"
+    run = f"signoff run signoff/{level}{variant}.toml"
     if not os.path.isdir(folder):
         raise ViewError(f"no sign-off folder {relative(folder)} ({run})")
     report = need(os.path.join(folder, "report.json"), run)
@@ -116,9 +129,92 @@ def level_inputs(level, arguments):
     for corner, (extraction, *_) in CORNERS.items():
         path = os.path.join(folder, "parasitics", f"{extraction}.spef")
         inputs["spef"][corner] = need(path, f"sign-off's extraction at {extraction}, {run}")
+    inputs["folder"] = folder
     for mode in MODES:
-        need(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), "the constraints")
+        helper_calls(need(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), "the constraints"))
     return inputs
+
+
+# Constraints
+
+def helper_calls(path):
+    """The variables that the constraints set from the sign-off helper, and their clocks."""
+    calls = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.lstrip().startswith("#"):
+                continue
+            source = HELPER_SOURCE.match(line)
+            call = HELPER_CALL.match(line)
+            if source and source.group(1) != SIGNOFF_HELPER:
+                raise ViewError(f"{relative(path)} line {number} sources {source.group(1)}, which no view carries")
+            if call:
+                calls[call.group(1)] = call.group(2)
+            elif HELPER_USE.search(line):
+                raise ViewError(f"{relative(path)} line {number} uses the sign-off helper in a way that can't be "
+                                f"written out: {line.strip()}")
+    return calls
+
+
+def sdc_name(level, top, mode, corner):
+    if helper_calls(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc")):
+        return f"{top}_{mode}_{corner}.sdc"
+    return f"{top}_{mode}.sdc"
+
+
+def read_resolved(lines):
+    """{variable: {option: value}} from the 'resolved' lines of a session."""
+    resolved = {}
+    for line in lines:
+        found = re.match(r"^views: .*: resolved (\w+) (-\w+) (\S+)$", line)
+        if found:
+            resolved.setdefault(found.group(1), {})[found.group(2)] = found.group(3)
+    return resolved
+
+
+def signoff_reference_pins(folder, mode, extraction):
+    """The reference pins in the constraints as sign-off read them at one mode and corner."""
+    path = need(os.path.join(folder, "timing", mode, extraction, "effective.sdc"),
+                "sign-off's constraints as read, from signoff run")
+    with open(path) as handle:
+        return set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", handle.read()))
+
+
+def standalone_sdc(source, target, resolved, corner, extraction):
+    """Write the constraints with each helper call replaced by the words that it gave at one corner."""
+    calls = helper_calls(source)
+    lines = []
+    with open(source) as handle:
+        for number, line in enumerate(handle, 1):
+            if number == 1:
+                lines.append(line.rstrip("\n") + f", {corner} corner\n")
+                lines.append(f"# Generated by scripts/views.py from {relative(source)}. Generate it again rather than "
+                             "edit it.\n")
+                continue
+            if HELPER_SOURCE.match(line):
+                continue
+            call = HELPER_CALL.match(line)
+            if call:
+                variable, clock = call.groups()
+                options = resolved.get(variable)
+                if options is None or options.get("-clock") != clock or set(options) - {"-clock", "-reference_pin"}:
+                    raise ViewError(f"the {corner} session gave {variable} {options}, not a reference for {clock}")
+                words = f"-clock {clock}"
+                if "-reference_pin" in options:
+                    pin = options["-reference_pin"]
+                    if re.search(r"[{}\\\s]", pin):
+                        raise ViewError(f"reference pin {pin} can't be written in braces")
+                    words += f" -reference_pin [get_pins {{{pin}}}]"
+                    lines.append(f"# The {clock} pin of the register nearest the mean {clock} arrival at the {corner} "
+                                 f"corner ({extraction}).\n# The register can differ between corners, so each corner has its "
+                                 "own file.\n")
+                lines.append(f"set {variable} [list {words}]\n")
+                continue
+            lines.append(line)
+    if len(calls) != sum(1 for line in lines if re.match(r"^set \w+ \[list -clock ", line)):
+        raise ViewError(f"{relative(target)}: not every helper call of {relative(source)} was written out")
+    with open(target, "w") as handle:
+        handle.writelines(lines)
 
 
 # Tool sessions
@@ -146,8 +242,13 @@ def run_tool(name, command, log_folder, environment, allowed, timeout):
     return [line for line in lines if line.startswith("views:")]
 
 
-def openroad(name, script, environment, arguments, level, log_folder):
+def openroad(name, script, environment, arguments, level, log_folder, hidden=False):
     command = ["openroad", "-no_init", "-no_splash", "-threads", str(arguments.threads), "-exit", script]
+    if hidden:
+        # Mount an empty folder over the sign-off helper's, in a namespace of this session alone
+        command = ["unshare", "--user", "--map-root-user", "--mount", "--propagation", "private", "sh", "-c",
+                   'mount -t tmpfs views "$0" && exec "$@"', os.path.dirname(SIGNOFF_HELPER)] + command
+        environment = dict(environment, VIEWS_HIDDEN=SIGNOFF_HELPER)
     return run_tool(name, command, log_folder, environment, ALLOWED[level], arguments.timeout)
 
 
@@ -163,12 +264,10 @@ def write_views(level, inputs, arguments, folder, log_folder):
         manifest.append((name, relative(source)))
         say(f"views: {level} {name} from {relative(source)}")
 
-    # Copy the GDS, sign-off's SPEF and the constraints
+    # Copy the GDS and sign-off's SPEF
     copy(inputs["gds"], f"{top}.gds")
     for corner, (extraction, *_) in CORNERS.items():
         copy(inputs["spef"][corner], f"{top}_{extraction}.spef")
-    for mode in MODES:
-        copy(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), f"{top}_{mode}.sdc")
 
     # Write the netlist from the final database
     netlist = os.path.join(folder, f"{top}.v")
@@ -176,6 +275,30 @@ def write_views(level, inputs, arguments, folder, log_folder):
     openroad(f"{level}_netlist", os.path.join(ROOT, "scripts", "views_netlist.tcl"),
              {"VIEW_ODB": inputs["odb"], "VIEW_NETLIST": netlist}, arguments, level, log_folder)
     manifest.append((f"{top}.v", f"write_verilog from {relative(inputs['odb'])}"))
+
+    # Copy the constraints that stand alone, and write out the helper's words at each corner in the others
+    for mode in MODES:
+        source = os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc")
+        calls = helper_calls(source)
+        if not calls:
+            copy(source, f"{top}_{mode}.sdc")
+            continue
+        for corner, (extraction, *_) in CORNERS.items():
+            say(f"views: {level} {top}_{mode}_{corner}.sdc from {relative(source)} at {extraction}")
+            lines = openroad(f"{level}_resolve_{corner}_{mode}", os.path.join(ROOT, "scripts", "views_check.tcl"),
+                             timing_session(level, inputs, arguments, folder, corner, mode, source, calls=calls,
+                                            ports=os.path.join(log_folder, f"ports_{mode}_{corner}_project.tsv")),
+                             arguments, level, log_folder)
+            resolved = read_resolved(lines)
+            pins = {options["-reference_pin"] for options in resolved.values() if "-reference_pin" in options}
+            signed_off = signoff_reference_pins(inputs["folder"], mode, extraction)
+            if pins != signed_off:
+                raise ViewError(f"{level} {mode} {corner}: the helper gave reference pins {sorted(pins)}, sign-off "
+                                f"timed with {sorted(signed_off)}")
+            say(f"views: {level} {mode} {corner}: reference pin {', '.join(sorted(pins))}, as sign-off's")
+            name = f"{top}_{mode}_{corner}.sdc"
+            standalone_sdc(source, os.path.join(folder, name), resolved, corner, extraction)
+            manifest.append((name, f"{relative(source)} with the reference pin of sign-off's helper at {extraction}"))
 
     # Take the plane's abstract and timing models from its flow
     if level == "plane":
@@ -209,9 +332,51 @@ def write_views(level, inputs, arguments, folder, log_folder):
     return manifest
 
 
-def read_back(level, inputs, arguments, folder, log_folder, corners=CORNERS, modes=MODES, spef=None, sdc=None):
+def timing_session(level, inputs, arguments, folder, corner, mode, sdc, spef=None, calls=None, ports=None):
+    """The settings of one views_check.tcl session on the views' netlist at a corner and mode."""
+    extraction, cells, pads, sram = CORNERS[corner]
+    if level == "plane":
+        libraries = [os.path.join(KIT, "lib", cells), os.path.join(KIT, "lib", sram)]
+    else:
+        libraries = [os.path.join(KIT, "lib", cells), os.path.join(KIT, "lib", pads),
+                     os.path.join(arguments.plane_views, f"ret_plane_{corner}.lib")]
+    environment = {
+        "VIEWS_TASK": "timing", "VIEWS_TOP": inputs["top"], "VIEWS_LEFS": " ".join(inputs["lefs"]),
+        "VIEWS_LIBS": " ".join(libraries), "VIEWS_NETLIST": os.path.join(folder, f"{inputs['top']}.v"),
+        "VIEWS_SPEF": spef or os.path.join(folder, f"{inputs['top']}_{extraction}.spef"), "VIEWS_SDC": sdc,
+        "VIEWS_SESSION": f"{corner} {mode}"}
+    if calls:
+        environment["VIEWS_RESOLVE"] = " ".join(calls)
+    if ports:
+        environment["VIEWS_PORT_SLACK"] = ports
+    return environment
+
+
+def compare_ports(project, views, label):
+    """Fail unless two port slack tables agree to the picosecond."""
+    tables = []
+    for path in (project, views):
+        need(path, "the session's port slack table")
+        with open(path) as handle:
+            tables.append(dict(line.rstrip("\n").split("\t", 1) for line in handle if line.strip()))
+    if set(tables[0]) != set(tables[1]):
+        raise ViewError(f"{label}: the port slack tables name different ports")
+    differing = []
+    for port, figures in sorted(tables[0].items()):
+        for expected, found in zip(figures.split("\t"), tables[1][port].split("\t")):
+            if expected != found and ("none" in (expected, found) or abs(float(expected) - float(found)) > 0.0015):
+                differing.append(f"{port} {found} against {expected}")
+    if differing:
+        raise ViewError(f"{label}: {len(differing)} port slacks differ from the project's constraints, first "
+                        f"{differing[0]} ns")
+    return len(tables[0])
+
+
+def read_back(level, inputs, arguments, folder, log_folder, corners=CORNERS, modes=MODES, spef=None, sdc=None,
+              reference_logs=None):
     top = inputs["top"]
     script = os.path.join(ROOT, "scripts", "views_check.tcl")
+    reference_logs = reference_logs or log_folder
     lines = []
 
     # Read the abstract and the timing models against each other
@@ -226,20 +391,19 @@ def read_back(level, inputs, arguments, folder, log_folder, corners=CORNERS, mod
         command = [arguments.python, "-c", GDS_CHECK, os.path.join(folder, f"{top}.gds"), top]
         lines += run_tool(f"{level}_read_gds", command, log_folder, {}, [], arguments.timeout)
 
-    # Link the netlist, then read each corner's SPEF and each mode's constraints
-    for corner, (extraction, cells, pads, sram) in corners.items():
-        if level == "plane":
-            libraries = [os.path.join(KIT, "lib", cells), os.path.join(KIT, "lib", sram)]
-        else:
-            libraries = [os.path.join(KIT, "lib", cells), os.path.join(KIT, "lib", pads),
-                         os.path.join(arguments.plane_views, f"ret_plane_{corner}.lib")]
+    # Link the netlist, then read each corner's SPEF and each mode's constraints with the sign-off helper hidden
+    for corner in corners:
         for mode in modes:
-            lines += openroad(f"{level}_read_{corner}_{mode}", script, {
-                "VIEWS_TASK": "timing", "VIEWS_TOP": top, "VIEWS_LEFS": " ".join(inputs["lefs"]),
-                "VIEWS_LIBS": " ".join(libraries), "VIEWS_NETLIST": os.path.join(folder, f"{top}.v"),
-                "VIEWS_SPEF": spef or os.path.join(folder, f"{top}_{extraction}.spef"),
-                "VIEWS_SDC": sdc or os.path.join(folder, f"{top}_{mode}.sdc"),
-                "VIEWS_SESSION": f"{corner} {mode}"}, arguments, level, log_folder)
+            ports = os.path.join(log_folder, f"ports_{mode}_{corner}_views.tsv")
+            lines += openroad(f"{level}_read_{corner}_{mode}", script, timing_session(
+                level, inputs, arguments, folder, corner, mode, sdc or os.path.join(folder, sdc_name(
+                    level, top, mode, corner)), spef=spef, ports=ports), arguments, level, log_folder, hidden=True)
+
+            # Compare the ports with the project's constraints, where the views' constraints were written out
+            if helper_calls(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc")):
+                project = os.path.join(reference_logs, f"ports_{mode}_{corner}_project.tsv")
+                count = compare_ports(project, ports, f"{level} {corner} {mode}")
+                lines.append(f"views: {corner} {mode}: {count} ports time as with the project's constraints")
     return lines
 
 
@@ -252,8 +416,14 @@ def write_manifest(folder, manifest, commit):
     return path
 
 
+def level_folder(level, arguments):
+    if level == "chip" and arguments.variant != CHIP_VARIANT:
+        return os.path.join(arguments.out, f"chip-{arguments.variant}")
+    return os.path.join(arguments.out, level)
+
+
 def build_level(level, inputs, arguments):
-    folder = os.path.join(arguments.out, level)
+    folder = level_folder(level, arguments)
     log_folder = os.path.join(folder, "logs")
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -282,11 +452,27 @@ def self_test(arguments):
             target.write(line)
             if line.startswith("*END"):
                 break
-    stray_sdc = os.path.join(log_folder, "stray_port.sdc")
-    with open(os.path.join(folder, "ret_plane_func.sdc")) as source, open(stray_sdc, "w") as target:
-        target.write(source.read() + "set_input_delay 1.0 -clock CLK [get_ports no_such_port]\n")
+    with open(need(os.path.join(folder, "ret_plane_func_slow.sdc"), "make views")) as handle:
+        views_sdc = handle.read()
+
+    def write(name, content):
+        path = os.path.join(log_folder, name)
+        with open(path, "w") as handle:
+            handle.write(content)
+        return path
+
+    stray_sdc = write("stray_port.sdc", views_sdc + "set_input_delay 1.0 -clock CLK [get_ports no_such_port]\n")
     missing = argparse.Namespace(**vars(arguments))
     missing.plane_signoff = os.path.join(log_folder, "no_signoff")
+
+    # Take the project's own constraints, which source the helper, and open the helper without source
+    with open(os.path.join(ROOT, "constraints", "plane_func.sdc")) as handle:
+        project_sdc = write("project.sdc", handle.read())
+    opening_sdc = write("open_helper.sdc", f"set helper [open {SIGNOFF_HELPER}]\neval [read $helper]\n"
+                                           f"close $helper\n{views_sdc}")
+
+    # Call the helper in a way that no view can carry
+    unresolved_sdc = write("unresolved.sdc", "set_input_delay [mean_clock_arrival CLK] -clock CLK [all_inputs]\n")
 
     slow = {"slow": CORNERS["slow"]}
     cases = [
@@ -295,6 +481,21 @@ def self_test(arguments):
         ("a constraint that matches nothing", "STA-",
          lambda logs: read_back("plane", inputs, arguments, folder, logs, slow, ["func"], sdc=stray_sdc)),
         ("a missing sign-off folder", "no sign-off folder", lambda logs: level_inputs("plane", missing)),
+        ("constraints that source the sign-off helper", f"constraints source {SIGNOFF_HELPER}, outside the views",
+         lambda logs: read_back("plane", inputs, arguments, folder, logs, slow, ["func"], sdc=project_sdc)),
+        ("constraints that open the sign-off helper", "no such file or directory",
+         lambda logs: read_back("plane", inputs, arguments, folder, logs, slow, ["func"], sdc=opening_sdc)),
+        ("the fast corner's constraints at the slow corner", "port slacks differ from the project's constraints",
+         lambda logs: read_back("plane", inputs, arguments, folder, logs, slow, ["func"],
+                                sdc=need(os.path.join(folder, "ret_plane_func_fast.sdc"), "make views"),
+                                reference_logs=os.path.join(folder, "logs"))),
+        ("a read-back with the sign-off helper in reach", "is within reach of the read-back",
+         lambda logs: openroad("plane_read_slow_func", os.path.join(ROOT, "scripts", "views_check.tcl"), dict(
+             timing_session("plane", inputs, arguments, folder, "slow", "func",
+                            os.path.join(folder, "ret_plane_func_slow.sdc")), VIEWS_HIDDEN=SIGNOFF_HELPER),
+             arguments, "plane", logs)),
+        ("a helper call that can't be written out", "can't be written out",
+         lambda logs: helper_calls(unresolved_sdc)),
     ]
     passed = True
     for index, (label, expected, case) in enumerate(cases):
@@ -316,12 +517,18 @@ def self_test(arguments):
 
 def main(argv):
     parser = argparse.ArgumentParser(description="Hand-off views of the plane and the chip")
-    parser.add_argument("--levels", nargs="+", choices=["plane", "chip"], default=["plane", "chip"])
+    parser.add_argument("--variant", default=CHIP_VARIANT,
+                        help=f"the chip's flow variant; other than {CHIP_VARIANT}, its views go to OUT/chip-VARIANT")
+    parser.add_argument("--levels", nargs="+", choices=["plane", "chip"],
+                        help=f"default: both for the {CHIP_VARIANT} variant, else the chip, since the plane's views "
+                             "serve every chip")
     parser.add_argument("--plane-results", default="build/flow/plane/results/ihp-sg13g2/plane/base")
     parser.add_argument("--plane-views", default="build/flow/plane/views")
     parser.add_argument("--plane-signoff", default="build/signoff/plane")
-    parser.add_argument("--chip-results", default="build/flow/chip/results/ihp-sg13g2/chip/eco")
-    parser.add_argument("--chip-signoff", default="build/signoff/chip")
+    parser.add_argument("--chip-results", help="default: the variant's results")
+    parser.add_argument("--signoff-dir", "--chip-signoff", dest="chip_signoff",
+                        help=f"the chip's sign-off folder (default: build/signoff/chip for the {CHIP_VARIANT} "
+                             "variant, else build/signoff/chip-VARIANT)")
     parser.add_argument("--out", default="build/views")
     parser.add_argument("--commit", default=None, help="default: git rev-parse --short HEAD")
     parser.add_argument("--threads", type=int, default=2)
@@ -330,6 +537,13 @@ def main(argv):
                         help="a Python that imports klayout.db")
     parser.add_argument("--self-test", action="store_true", help="check that bad inputs fail the read-back")
     arguments = parser.parse_args(argv)
+    if arguments.levels is None:
+        arguments.levels = ["plane", "chip"] if arguments.variant == CHIP_VARIANT else ["chip"]
+    if arguments.chip_results is None:
+        arguments.chip_results = os.path.join(CHIP_FLOW, arguments.variant)
+    if arguments.chip_signoff is None:
+        suffix = "" if arguments.variant == CHIP_VARIANT else f"-{arguments.variant}"
+        arguments.chip_signoff = f"build/signoff/chip{suffix}"
     for name in ("plane_results", "plane_views", "plane_signoff", "chip_results", "chip_signoff", "out"):
         setattr(arguments, name, os.path.join(ROOT, getattr(arguments, name)))
     if arguments.commit is None:
@@ -348,7 +562,8 @@ def main(argv):
     except ViewError as error:
         say(f"views: FAIL {error}")
         return 1
-    say(f"views: PASS {' and '.join(arguments.levels)} in {relative(arguments.out)}")
+    folders = [relative(level_folder(level, arguments)) for level in arguments.levels]
+    say(f"views: PASS {' and '.join(arguments.levels)} in {' and '.join(folders)}")
     return 0
 
 

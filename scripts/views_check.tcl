@@ -109,6 +109,27 @@ if {[llength $unannotated]} {
 puts "views: $session: [file tail $::env(VIEWS_SPEF)] annotates every loaded net ($unloaded drivers without loads,\
       $bonds bond connections)"
 
+# Check that the sign-off helper is out of reach, and refuse any file that the constraints take from outside
+# their own folder
+if {[info exists ::env(VIEWS_HIDDEN)]} {
+  if {[file exists $::env(VIEWS_HIDDEN)]} {
+    error "views: $session: $::env(VIEWS_HIDDEN) is within reach of the read-back"
+  }
+  puts "views: $session: $::env(VIEWS_HIDDEN) is out of reach"
+  set ::views_folder [file dirname [file normalize $::env(VIEWS_SDC)]]
+  proc views_guard {command args} {
+    set path [file normalize [lindex $args end]]
+    if {[string first $::views_folder/ $path] != 0} {
+      error "views: the constraints $command $path, outside the views folder"
+    }
+    uplevel 1 [list ::views_$command {*}$args]
+  }
+  foreach command {source read_sdc} {
+    rename ::$command ::views_$command
+    interp alias {} ::$command {} views_guard $command
+  }
+}
+
 # Read the mode's constraints with the built clock tree
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
@@ -117,3 +138,35 @@ set setup [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
 puts "views: $session: [file tail $::env(VIEWS_SDC)] read, [llength [all_clocks]] clocks, worst setup $setup ns,\
       hold $hold ns"
+
+# Report what the sign-off helper gave each variable, one option a line
+if {[info exists ::env(VIEWS_RESOLVE)]} {
+  foreach name $::env(VIEWS_RESOLVE) {
+    foreach {option value} [set ::$name] {
+      if {$option eq "-reference_pin"} {
+        set value [get_full_name $value]
+      }
+      puts "views: $session: resolved $name $option $value"
+    }
+  }
+}
+
+# Write each port's worst setup and hold slack, to compare constraint files by
+if {[info exists ::env(VIEWS_PORT_SLACK)]} {
+  set channel [open $::env(VIEWS_PORT_SLACK) w]
+  foreach port [get_ports *] {
+    set figures [list [get_full_name $port]]
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      if {[string is double -strict $slack] && abs($slack) < 1e6} {
+        set slack [format %.3f $slack]
+      } else {
+        set slack none
+      }
+      lappend figures $slack
+    }
+    puts $channel [join $figures "\t"]
+  }
+  close $channel
+  puts "views: $session: port slacks in [file tail $::env(VIEWS_PORT_SLACK)]"
+}

@@ -22,14 +22,14 @@ then `signoff run --release` at both levels and `make views`.
 | Chip sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, `goals` and `record` included |
 | Release bars | `signoff run --release` passes at both levels | SIGNOFF PASS at the plane and at the chip |
 | Own checks | every check and its self-test passes | 18 of 18 pass |
-| Hand-off views | built and read back | `make views` passes: 11 views a level, read back in fresh sessions |
+| Hand-off views | built and read back | `make views` passes: 11 views a level, read back in fresh sessions; on R6's databases since, the plane's SDC stands alone per mode and corner (15 plane views), read back with sign-off's helpers out of reach |
 | Core clock at the plane | 9.524 ns, slow corner, 5% derates, 0.3 ns uncertainty | setup +0.321 ns, hold +0.072 ns |
 | Chip, `func` | setup and hold met at slow and fast | setup +1.003 ns at slow, +0.386 ns at fast (codes against `FCLK0`); hold +0.084 ns at fast |
 | Chip, `shift` | setup and hold met at slow and fast | setup +19.30 ns, hold +0.084 ns |
-| Flat timing of the whole die | met in both modes | `func` setup +1.034 ns, hold +0.083 ns; `shift` hold +0.083 ns (flow parasitics) |
-| Board budgets | every interface met at both corners | no negative pad slack at either corner (`doc/pinout.rst`) |
+| Flat timing of the whole die | met in both modes | `func` setup +0.822 ns, hold +0.072 ns; `shift` hold +0.072 ns, with sign-off's parasitics of each corner (R6's databases, `runs/flat_timing_parasitics.rst`) |
+| Board budgets | every interface met at both corners | no negative pad slack at either corner, with sign-off's parasitics (`doc/pinout.rst`) |
 | Port register skew | within 3% or 0.5 ns of the mean | met for every interface (sign-off's `clocks`, `scripts/clock_report.py`) |
-| `CLK` at the planes | the planes' flops level with the top's port registers (within 0.2 ns) | every plane within 0.09 ns at both corners |
+| `CLK` at the planes | the planes' flops level with the top's port registers (within 0.2 ns) | every plane within 0.09 ns at both corners (sign-off's parasitics, R6's databases) |
 | Clock slew | 150 ps at typical | 54.5 ps |
 | Scan | four chains within 10%, none ending on a synchronizer | 1,430, 1,433, 1,433 and 1,431 flops (0.2%); shift simulation passes |
 | Four-state reset | no control output unknown after reset | none unknown |
