@@ -200,6 +200,155 @@ reports and layout. Runs are named as in ``runs/README.rst``.
        power from 90.5 to 88.1 mW (R3 to R4, with the outline and tree changes included). In R6, with the
        trimmed branches, the ECO needed 2 (cells 284,993 um2, power 87.9 mW)
 
+Release 1.1 review
+------------------
+
+Release 1.1 changes the architecture after release 1.0 was signed off, so it had the same review twice. The
+plan's ECO method was reviewed against the statement of work first (E-1 to E-5). The specification of the
+overflow recovery, section "Input FIFO overflow" of the interface, was then reviewed before the RTL patch by
+a reviewer with no part in it, who had only the statement of work and the specification and worked
+concrete word streams through it (OV-1 to OV-13). Bench runs of the patched copy are named by their
+``+test`` plusarg in ``eco/overflow/chip.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Every free row site of the routed chip holds a filler or decap cell, so with release 1.0's cells
+       locked the new logic, its hold buffers and diodes find no legal site.
+     - serious
+     - The ECO removes fillers and decaps around the changed logic before placement and puts them back
+       after routing. Only logic, clock, tap and pad cells are locked.
+     - the ECO's placement log (no unplaced cell); sign-off ``placement`` and ``frozen`` on
+       ``chip-overflow``
+   * - E-2
+     - The new logic loads release 1.0 flops such as the dispatcher state, and a setup miss through it lets
+       timing repair resize or remove locked release 1.0 cells, which moves them or overlaps a neighbour.
+     - serious
+     - Every release 1.0 instance and net that the patch does not touch is ``dont_touch``, and repair skips
+       buffer removal and pin swapping.
+     - sign-off ``frozen`` and the goal on release 1.0 cells moved
+   * - E-3
+     - With the last 20 words of line N and the first 44 of N + 1 queued, a drop of word 44 of N + 1 seen
+       only through the overflow toggle would cut line N, which lost nothing, and put pixel 45 of N + 1 in
+       column 44.
+     - serious
+     - The drop is marked in the FIFO's word stream and held in the capture until the FIFO has room. The
+       capture's new ``VCLK`` flops join existing leaf nets, and the capture's hold is judged again.
+     - bench ``overflow``, cases ``ovf_queued_tail`` (word 44 of N + 1 dropped with N's tail queued) and
+       ``ovf_queued_tail_lag``, every column of all planes; sign-off ``frozen`` and ``slack`` at fast on
+       ``chip-overflow``
+   * - E-4
+     - With the end word of N and the first word of N + 1 both lost, a one-bit mark discards N + 1 as N's
+       tail, so the page ends a line short and every later line sits a row high. A lost page start skips
+       the wait, so the shadow set never loads.
+     - serious
+     - The mark counts the lost line starts and any page start. Each lost line start gives a white line, and
+       a lost page start still starts the page.
+     - bench ``overflow``, cases ``ovf_end_and_first``, ``ovf_two_broken``, ``ovf_span`` and
+       ``ovf_span_lines``, and ``ovf_page_first`` with a new shadow set committed
+   * - E-5
+     - Goals on cells added that count only the synthesized patch fail on the first hold buffer or diode,
+       which appear only after routing.
+     - minor
+     - The bounds are the synthesized patch plus a stated margin, with fillers counted apart, written into
+       ``signoff/chip_overflow.toml`` before the first full run.
+     - sign-off ``goals`` on ``chip-overflow``
+   * - OV-1
+     - While the dispatcher sends the white line made for a lost line start it popped nothing, so the rest of
+       the lost line filled the FIFO again behind the mark, and a second mark met among discarded words had
+       no defined meaning (a second white line, or a lost row).
+     - serious
+     - Once a line's source has ended, the dispatcher discards words up to the next first word or mark
+       while the line is still sent. A mark met after a line's source has ended only adds its lost line
+       starts, and never ends or pads a line.
+     - bench ``overflow``, case ``ovf_pclk_two_broken`` (``PCLK`` stopped), every later row checked
+   * - OV-2
+     - ``LREQ`` rose at the end of the made lines while the capture still held a mark, so the first word
+       of the next line, sent under the rule, could be counted into that mark and its line made white.
+     - serious
+     - ``LREQ`` rises only when the FIFO is empty and the capture holds no mark (a flag through a two-flop
+       synchronizer), for two cycles running.
+     - bench ``overflow``: every case ends with a plain page that must pass, and ``ovf_mark_held`` holds a
+       mark in the capture with ``VCLK`` stopped
+   * - OV-3
+     - ``LREQ`` rose for one cycle after a complete line and fell again when a mark behind it started a
+       made line, so a controller that saw the pulse started a line that then overflowed.
+     - serious
+     - As OV-2: ``LREQ`` stays low while any mark can still arrive, and rises once after the made lines.
+     - bench ``overflow``: ``LREQ`` must rise exactly once after each broken line, and no earlier than the
+       lines still due allow
+   * - OV-4
+     - "The word that follows it is counted into the mark" read as a wait for another word deadlocks when
+       nothing follows a lost end word, and with a one-cycle gap the outcome of a lost end word was open.
+     - serious
+     - The specification gives the mark's timing cycle by cycle: the word in the cycle after the drop is
+       counted, and the mark is written in the first cycle with room. A table row covers the one-cycle gap.
+     - bench ``overflow``, case ``ovf_end_word`` (the end word lost, the controller idle after it)
+   * - OV-5
+     - Every outcome was stated from the first lost word, which a testbench can't derive from the pins.
+     - serious
+     - The specification gives the output FIFO's 32 claimed words and the input FIFO's 64 words behind
+       the head, from which the first lost word follows when ``PCLK`` is stopped.
+     - bench ``overflow``: drops placed exactly by a stopped ``CLK`` (word 64 is the first lost) or a
+       stopped ``PCLK`` (pixel ``REACH`` + 97); white columns only where the specification leaves a range
+       (``ovf_held_pclk``, ``ovf_queued_tail_lag``)
+   * - OV-6
+     - The reset row said that the video port is closed while a domain is held in reset, but the port opens
+       with the capture and the dispatcher, while the ``PCLK`` side may still be in reset.
+     - serious
+     - The row gives each domain's case. With only the ``PCLK`` side in reset the port is open, the
+       dispatcher waits, and drops are marked as in any other case.
+     - bench ``overflow_reset`` (each domain held in reset alone during a broken line, with an access in the
+       first cycle after) and ``overflow`` case ``ovf_held_pclk``
+   * - OV-7
+     - A count that stops at its maximum left the rows of later lines undefined.
+     - minor
+     - The specification states the rows and the line count that result, and that the next page start
+       is correct again.
+     - bench ``overflow``, cases ``ovf_saturated``, ``ovf_saturated_low`` and ``ovf_saturated_page``; model
+       tests
+   * - OV-8
+     - The overflow event's moment, its text ("a pixel was lost") and the short-line event of a line ended
+       by a mark were unclear.
+     - minor
+     - The event is set at the drop, it reads "a word was lost", and a line that a mark ends never sets the
+       short-line event.
+     - bench ``overflow``: ``INT_STATUS`` after each case
+   * - OV-9
+     - "The last column of N is white" is wrong for a line longer or shorter than ``LEN``.
+     - minor
+     - The column of the lost pixel is white only if it lies below ``LEN``.
+     - bench ``overflow``, case ``ovf_last_pixel``
+   * - OV-10
+     - The shadow set's copy for a lost page start had no defined moment.
+     - minor
+     - The copy happens when the page's made first line starts, after the previous page has left the
+       planes.
+     - bench ``overflow``, case ``ovf_page_first``: ``COMMIT`` reads 0 and the new configuration's codes
+   * - OV-11
+     - The reason given for the order of a line mark's counts was false, since a page starts after
+       ``VID_PSYNC`` was low at any cycle.
+     - minor
+     - The reason now says that a high line start after a low one is always a page start.
+     - none needed
+   * - OV-12
+     - "The FIFO never fills when the rule is kept" contradicts a stopped ``PCLK``.
+     - minor
+     - Each place now names a stopped ``PCLK`` as a cause.
+     - none needed
+   * - OV-13
+     - The FIFO word format was split between documents and incomplete.
+     - minor
+     - The plan's "Chip data path" gives every word, the marks included.
+     - none needed
+
 Known weaknesses
 ----------------
 
@@ -214,10 +363,24 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
    * - Lines shorter than about 4,000 pixels arrive at under 95 Mpix/s, because each line costs ``REACH``
        flush cycles and the ``LREQ`` gap (about 94 Mpix/s at 2,048 pixels, estimated from the rule).
      - A letter page's line is 10,200 pixels, at which the bench measures 95.6 Mpix/s.
-   * - After an input FIFO overflow the dispatcher may wait for a line end that was dropped, so ``LREQ``
-       stays low until the soft reset.
-     - An overflow only follows a broken ``LREQ`` rule, and the interface tells you to write the soft
-       reset.
+   * - In release 1.0, after an input FIFO overflow the dispatcher may wait for a line end that was
+       dropped, so ``LREQ`` stays low until the soft reset.
+     - Release 1.0 is frozen. Release 1.1 recovers by itself (see the release 1.1 review).
+   * - Release 1.1's surviving mutants (draw held to the capture, input FIFO, dispatcher and the top's
+       wiring): ``plane_first`` without its advance term, ``sent`` not set by a made line, and ``plane_flush``
+       without reset.
+     - The planes read ``plane_first`` only with ``plane_valid``. A made line follows a received line only
+       when ``LREQ`` was already low, so ``sent`` changes nothing while the rule is kept. ``plane_flush`` is
+       reloaded in every cycle of a reset, and the bench asserts ``RST_N`` and the soft reset inside a
+       flush. Each is argued from the mutant's place, not proved.
+   * - The release 1.1 bench sees a white line only through its neighbours' codes and ``LREQ``'s timing, since
+       a white row between white rows gives no code. 38 expected lines of the ``overflow`` run pass so.
+     - The made lines' count and order are also checked by every later row's codes and by the model tests.
+   * - The mark's cycle rules (the word after a drop, the word in the cycle the mark is written, a one-cycle
+       gap after a lost end word) are exercised only while the FIFO stays full, and the resets inside a
+       burst of lines are not timed against a pending page mark.
+     - Placing a drop to the cycle at the pins needs the FIFO's synchronizer phase, which the specification
+       leaves free.
    * - Surviving chip mutants (the bench of the frozen RTL): the test clock input of a clock mux, a clock
        gate's test enable, the first stage of the SPI request synchronizer, the ``~rst_n`` term of a plane's
        capture gate stuck at 1, and ``request_read`` without reset. Earlier draws also left ``plane_flush``
@@ -245,8 +408,8 @@ These were found by probes, mutants and reasoning after the reviews, and are lef
    * - A plane's flops and its port registers move apart by up to about 0.4 ns between the slow and fast
        corners, since the top's tree to them has more wire delay than the planes' own trees and the trunk's
        buffers (CL-4). The balance and its trim aim at the mean of both corners.
-     - Flat timing of the whole die meets setup and hold in both modes (func setup +1.034 ns, hold
-       +0.083 ns in R6).
+     - Flat timing of the whole die meets setup and hold in both modes (func setup +0.822 ns, hold
+       +0.072 ns on R6's databases with sign-off's parasitics of each corner).
    * - The output FIFO's read paths cross the die, from the read address in ``u_code_read`` in the central
        channel, which serves both code ports, to code registers at the east pads up to 1 mm away.
      - The flow's timing ECO sizes them against sign-off's parasitics. One round left -0.181 ns in run R1,

@@ -350,6 +350,30 @@ them to be the pins that sign-off timed with. It then reads every SDC back with 
 hidden from the session, fails if an SDC sources any file outside the views folder, and requires every port
 of the plane to have the same setup and hold slack as with its own constraints, to the picosecond.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's chip with one functional change, made as an ECO on its routed database: the
+chip recovers from an input FIFO overflow by itself. The pads, the package, the pinout, the registers and
+every board budget are those of release 1.0, and the plane is unchanged. What differs for you:
+
+- A raster controller that breaks the ``LREQ`` rule once, or that keeps sending while ``PCLK`` is stopped,
+  no longer hangs the chip. The broken line is completed with white, each line whose start was lost is sent
+  as a white line in its own row, and ``LREQ`` rises again after them. "Interface", section "Input FIFO
+  overflow", gives every case. You no longer need the soft reset after an overflow, though it still
+  recovers from anything.
+- The overflow event (``INT_STATUS`` bit 0) still reports the drop. Treat it as a fault report of the
+  controller: the page has white lines or white line ends. A line that a drop cut never sets the short-line
+  event.
+- ``LREQ`` rises two ``CLK`` cycles later than in release 1.0 after every line, since it waits for the input
+  FIFO to be empty. The throughput is unchanged at the figure given for release 1.0.
+- A stretch of drops that loses more than 7 line starts before a page start, or more than 31 after it, or a
+  whole page, leaves later lines of that page in the wrong rows. If your controller can stall the chip that
+  long, write the soft reset after an overflow, as for release 1.0.
+
+Firmware written for release 1.0 works unchanged on release 1.1. Its soft reset after an overflow is then
+no longer needed, but does no harm.
+
 Status
 ------
 
@@ -359,3 +383,6 @@ built and read back. Sign-off's antenna check can't judge the wires into the out
 the kit's pad LEF gives no gate area there. The project's stricter antenna deck found no marker on them, and
 the item stays listed as a limit of the sign-off command. The README gives the release's figures and the
 design's known weaknesses.
+
+Release 1.1 is not released yet. Its ECO and its sign-off configuration are in place, and the README gives
+the figures measured so far and what remains before its release run.

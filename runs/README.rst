@@ -244,12 +244,22 @@ Area is the die. The records below give the cause and fix of each.
      - 0 (router), 0 (kit deck, and the kit's extra rules at the plane's release), 0 in the strict antenna
        deck
      - 8.663
+   * - O4, O5
+     - chip, release 1.1's ECO (``make chip-overflow`` on R6's databases), c5f2409
+     - ECO to GDS with seal ring and fill, ``signoff run`` of ``chip-overflow``; SIGNOFF PASS
+     - +1.002 at slow, +0.384 at fast / 0 (sign-off)
+     - +0.078 (sign-off)
+     - 0
+     - 0 (router, kit deck), 0 in the strict antenna deck
+     - 8.663
 Records: ``size.rst`` (cell counts and ``REACH``), ``timing.rst`` (placed timing before and after the RTL
 fixes, P1, C1 to C3 and C5), ``plane_signoff.rst`` (P2 to P4), ``chip_signoff.rst`` (C4), ``chip_routed.rst``
 (C6 to C13, the ECO trials and A1), ``signoff_r1.rst`` (R1, with P5's plane), ``signoff_r2.rst`` (R2), ``signoff_r3.rst`` (R3), ``closure.rst`` (P6, P7, C14 to C16 and the shift hold
 trial S1), ``signoff_r4.rst`` (R4 and T1), ``signoff_r5.rst`` (R5), ``release_1.0.rst`` (R6, release 1.0), ``own_checks.rst`` (C10),
-``flat_timing_parasitics.rst`` (flat timing and clock arrivals of R6's databases with sign-off's parasitics).
+``flat_timing_parasitics.rst`` (flat timing and clock arrivals of R6's databases with sign-off's parasitics),
+``eco_overflow.rst`` (O1 to O5, release 1.1's functional ECO).
 Pictures: ``plane_place.png`` (P3 placed), ``chip_place.png`` and ``chip_place_small.png`` (C3 placed), and
 ``chip_route.png`` (C4 routed), ``chip_place_r4.png`` (R4 placed) and ``chip_final.png`` (R5 after the
 ECO, bit for bit R6's; R4's and R3's pictures before it), each drawn by
-``scripts/layout_picture.tcl``.
+``scripts/layout_picture.tcl``, and ``chip_overflow_eco.png`` (O4's new cells over the chip), drawn by
+``scripts/eco_picture.tcl``.

@@ -9,6 +9,39 @@ each), under a top level (`sezana_chip`) with the shared logic and a 70-pad ring
 
 ![Routed chip](runs/chip_final.png)
 
+## Release 1.1, in progress
+
+Release 1.1 makes the chip recover by itself from an input FIFO overflow, which in release 1.0 needed the
+soft reset: a drop is marked in the FIFO's word stream, the broken line is completed with white, each lost
+line start gives a white line in its own row, and `LREQ` rises again ("Interface", section "Input FIFO
+overflow"). The change is a functional ECO on release 1.0's routed chip. The frozen RTL, constraints and flow
+scripts are unchanged, the RTL, model and bench changes are patches in `eco/overflow/` that `make` applies to
+a copy in `build/overflow/`, and `make chip-overflow` runs the ECO from release 1.0's routed chip into the
+flow variant `overflow`, signed off by `signoff/chip_overflow.toml` (`chip-overflow`).
+
+![The ECO's new cells in green](runs/chip_overflow_eco.png)
+
+Measured on release 1.0's R6 databases with the ECO of commit c5f2409 (`runs/eco_overflow.rst`, runs O4
+and O5):
+
+| Target | Measured |
+|---|---|
+| Cells added, removed (fill apart) | 581 added (goal at most 824), 313 dead gates removed (at most 313) |
+| Release 1.0 cells moved or resized, clock cells changed | none (goals 0) |
+| Nets rerouted | 1,455 (goal at most 1,920) |
+| Wire length, power | 1,054,600 um (+4.3%), 88.14 mW at typical (+0.19 mW) |
+| Setup and hold, `func` | setup +1.002 ns at slow, +0.384 ns at fast; hold +0.078 ns at fast |
+| Video capture hold (1.0 ns budget) | +0.403 ns at slow, +0.715 ns at fast, against +0.425 and +0.723 ns in release 1.0 |
+| Bench of the patched chip | 12 runs pass, 23 overflow cases and a reset of each domain alone |
+| Mutants on the changed logic | 28 of 30 (93%), 19 of 20 in control (95%), drawn from the capture, input FIFO, dispatcher and the top's wiring |
+| Own checks on the ECO's chip | all nine pass: flat timing (`func` setup +0.822 ns, hold +0.072 ns), pinout, clock arrivals (every plane within 0.09 ns), scan shift, four-state reset, current density, utilization, signal layers, strict antenna deck (0 markers) |
+| Sign-off of `chip-overflow` | SIGNOFF PASS in O5: 31 checks pass, `frozen`, `goals`, `equiv`, `lock` and `slack` included; `record` wrote its rows (`signoff run --record`) |
+
+Release 1.1 is not released yet. O4 and O5 ran on release 1.0's databases copied from R6, not in a clean
+clone, so what is open for it is the clean-clone `make release` (with the specification's locked limits
+beside the clone), which also rebuilds release 1.0 and compares its databases with R6's, the views of the
+ECO's chip, and the items listed under release 1.0 below, which hold for both chips.
+
 ## Release 1.0
 
 Release 1.0 is commit 7fea27a. Its figures come from run R6 (`runs/release_1.0.rst`):
@@ -83,20 +116,26 @@ KLayout and Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`. Build outputs go to
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs: model tests, bench and mutants at both levels, the plane's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check |
+| `make test` | the test command that CI runs: model tests, bench and mutants at both levels, the patched copy's model tests and bench (release 1.1), the plane's flow through placement with its checks, `signoff run --early` at both levels, and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make plane-place`, `make plane-final` | the plane through placement, or to GDS |
 | `make chip-place`, `make chip-final` | the chip with the plane's views, through placement or to GDS |
 | `make chip-eco` | the timing ECO on the routed chip, two rounds against sign-off's parasitics, ending in the flow variant `eco` |
-| `make chip-sealed` | the ECO's GDS with the kit's seal ring and fill (`eco/6_final_sealed.gds`) |
-| `make signoff` | every level from the sources to GDS, `signoff run` at each level, then the project's own checks; the summary is in `build/signoff/checks/summary.txt` and fails unless every check passed |
+| `make chip-sealed` | the ECO's GDS with the kit's seal ring and fill (`eco/6_final_sealed.gds`); release 1.0 ends here |
+| `make overflow-copy` | the patched copy of release 1.1 in `build/overflow/`, with its cases generated |
+| `make chip-overflow` | release 1.1: the patched RTL synthesized, then the functional ECO on release 1.0's routed chip, to `overflow/6_final_sealed.gds` |
+| `make signoff` | every level and both chips from the sources to GDS, `signoff run` at each level and on each chip, then the project's own checks on both chips; the summary is in `build/signoff/checks/summary.txt` and fails unless every check passed |
 | `make signoff-checks` | the project's own checks alone, on the databases already built |
-| `make release` | `make signoff`, then `signoff run --release` at both levels beside `make views`; fails unless all four passed |
-| `make views` | the hand-off views of both levels in `build/views/` (GDS, LEF, Liberty at three corners, netlist, sign-off's SPEF, SDC by mode, with a manifest), each read back in a fresh session |
+| `make release` | `make signoff`, then `signoff run --release` at the plane and on both chips beside `make views`; fails unless every step passed |
+| `make views` | the hand-off views of both levels and of release 1.1's chip in `build/views/` (GDS, LEF, Liberty at three corners, netlist, sign-off's SPEF, SDC by mode, with a manifest), each read back in a fresh session |
 | `make plane-timing`, `make chip-timing` | timing summary of a stage (`REPORT_STAGE=4_cts`) |
 | `make chip-forwarded` | the codes against `FCLK0` and `FCLK1`, one corner a session |
 
-The sign-off configurations are `signoff/plane.toml` and `signoff/chip.toml`. They include the
+To build release 1.0 alone, run `make chip-sealed` and sign it off with `signoff run signoff/chip.toml`. Release 1.1
+needs release 1.0's routed chip first: `make chip-sealed chip-overflow`, then
+`signoff run signoff/chip_overflow.toml`.
+
+The sign-off configurations are `signoff/plane.toml`, `signoff/chip.toml` and `signoff/chip_overflow.toml`. They include the
 specification's limits, `signoff/plane.limits.toml` and `signoff/chip.limits.toml`, which are not edited
 here. Known misses stand in `signoff/pending`.
 
@@ -104,7 +143,8 @@ here. Known misses stand in `signoff/pending`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, frozen at release 1.0 |
+| `eco/overflow/` | release 1.1's patches to the RTL, bench and model, and its design description |
 | `tb/` | the chip testbench, written from the specification |
 | `model/` | the Python reference model and the case generator |
 | `tests/` | model tests and the generated bench cases |
