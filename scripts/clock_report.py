@@ -265,15 +265,7 @@ def write_report(path, arguments, sessions, results, failures):
         "Inputs:",
         "",
     ]
-    for name, label in (("chip_netlist", "chip netlist"), ("chip_spef", "chip SPEF"),
-                        ("plane_netlist", "plane netlist"), ("plane_spef", "plane SPEF")):
-        sources = arguments.sources[name]
-        if not isinstance(sources, dict):
-            sources = {"": sources}
-        for corner, (source, modified) in sources.items():
-            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
-            at = f" at {corner}" if corner else ""
-            lines.append(f"- {label}{at}: {os.path.relpath(source, ROOT)} (written {stamp})")
+    lines += flat.input_lines(arguments)
 
     # Insertion delay
     lines += ["", "Insertion delay", "---------------", ""]

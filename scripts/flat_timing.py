@@ -231,6 +231,21 @@ def table(header, rows):
     return lines
 
 
+def input_lines(arguments):
+    """The inputs that a run read, one line each, with the corner of each per-corner SPEF."""
+    lines = []
+    for name, label in (("chip_netlist", "chip netlist"), ("chip_spef", "chip SPEF"),
+                        ("plane_netlist", "plane netlist"), ("plane_spef", "plane SPEF")):
+        sources = arguments.sources[name]
+        if not isinstance(sources, dict):
+            sources = {"": sources}
+        for corner, (source, modified) in sources.items():
+            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
+            at = f" at {corner}" if corner else ""
+            lines.append(f"- {label}{at}: {os.path.relpath(source, ROOT)} (written {stamp})")
+    return lines
+
+
 def write_summary(path, arguments, chip_sessions, plane_sessions, failures):
     lines = ["Flat timing of sezana_chip", "==========================", ""]
     lines += [
@@ -245,15 +260,7 @@ def write_summary(path, arguments, chip_sessions, plane_sessions, failures):
         "Inputs:",
         "",
     ]
-    for name, label in (("chip_netlist", "chip netlist"), ("chip_spef", "chip SPEF"),
-                        ("plane_netlist", "plane netlist"), ("plane_spef", "plane SPEF")):
-        sources = arguments.sources[name]
-        if not isinstance(sources, dict):
-            sources = {"": sources}
-        for corner, (source, modified) in sources.items():
-            stamp = time.strftime("%Y-%m-%d %H:%M", time.localtime(modified))
-            at = f" at {corner}" if corner else ""
-            lines.append(f"- {label}{at}: {os.path.relpath(source, ROOT)} (written {stamp})")
+    lines += input_lines(arguments)
     lines += ["", "Results", "-------", ""]
 
     header = ["Mode", "Corner", "Setup", "Hold", "Recovery", "Removal", "Failing (max, min)", "Slew", "Cap",
