@@ -145,8 +145,9 @@ A line is the run of cycles in which ``VID_LSYNC`` is sampled high, so two lines
 least one cycle with ``VID_LSYNC`` low. ``VID_PSYNC`` is sampled on the first pixel of each line. A page
 starts with the first line that has ``VID_PSYNC`` high after ``VID_PSYNC`` has been sampled low at any cycle.
 Lines with ``VID_PSYNC`` high that arrive before that are discarded, so after a reset the chip ignores
-video until it has seen ``VID_PSYNC`` low and then a line with ``VID_PSYNC`` high. A line that is already in
-progress when the video port opens after a reset is ignored as a whole.
+video until it has seen ``VID_PSYNC`` low and then a line with ``VID_PSYNC`` high. ``VID_PSYNC`` sampled low
+while the video port is closed does not count. A line that is already in progress when the video port opens
+after a reset is ignored as a whole.
 
 Each page line is sent to the planes with exactly the active line length (``LEN``). A line that ends early
 is padded with white and sets the short-line event. Pixels beyond ``LEN`` are dropped and set the
@@ -189,7 +190,9 @@ On a line that has output (the fifth line of a page and later), each column from
 the line's ``REACH`` flush columns claims one word of the output FIFO, which takes 32 claimed words that
 ``PCLK`` has not yet sent. With ``PCLK`` stopped, the dispatcher therefore waits once 32 words are claimed,
 with the next word at its head. The FIFO behind the head then takes exactly 64 more words, and the next word
-is the first to meet a full FIFO.
+is the first to meet a full FIFO. The head is loaded by the ``CLK`` side whenever it is empty, whatever the
+dispatcher does. With ``CLK`` stopped it stays as it was, so with an empty head the FIFO takes 64 words, and
+with only the ``PCLK`` side in reset it takes 65, the first of them into the head.
 
 Release 1.0
 ~~~~~~~~~~~
@@ -248,7 +251,9 @@ The dispatcher acts on a mark as follows:
 
 - A mark inside a line ends that line. The rest of the broken line is discarded, and the line is completed
   with white to the line length, as a short line is. The short-line event is never set by a line that a mark
-  ends. A line whose end word alone was lost keeps all its pixels.
+  ends, while a closing line that ends early sets it as in release 1.0. A line whose end word alone was lost
+  keeps all its pixels. Pixels beyond ``LEN`` that arrived before the mark set the long-line event, and lost
+  ones don't.
 - Once a line's source has ended, the dispatcher discards every word up to the next line's first word or
   mark, while the line is still being sent. This keeps the FIFO from filling again behind a mark. The long-
   line event is not set by these words.
@@ -314,8 +319,9 @@ within the counts above.
    * - Lines sent while a video domain is held in reset (its clock stopped during a reset)
      - With the ``VCLK`` side or the dispatcher in reset, the video port is closed and no word is taken or
        dropped. With only the ``PCLK`` side in reset, the port is open but the dispatcher waits and ``LREQ``
-       stays low, so words of a line sent against the rule fill the FIFO and are dropped and marked as in any
-       other case. The dispatcher acts on them once the ``PCLK`` side has left reset.
+       stays low, so words of a line sent against the rule fill the FIFO (65 words with the head) and are
+       dropped and marked as in any other case. The dispatcher acts on them once the ``PCLK`` side has left
+       reset.
 
 The capture's pending mark is part of the video path, so ``RST_N`` and the soft reset clear it in the same
 way as the FIFOs.
