@@ -168,10 +168,12 @@ controller must not start a line while ``LREQ`` is low, and it must see ``LREQ``
 before the next line. ``LREQ`` rises when the chip has finished sending the previous line, including its
 flush, to the planes. After a line of exactly ``LEN`` pixels, with ``PCLK`` running, that is 53.1 to 54.1
 ``CLK`` cycles after the first ``VCLK`` edge that samples ``VID_LSYNC`` low. After a discarded line,
-``LREQ`` rises once the line has ended. It falls when the first pixel of the permitted line leaves the
-input FIFO, a few cycles after the line starts. Because a line may only start once the previous line has
-been fully processed, the input FIFO never holds more than the pixels that arrive during one line's
-lead-in of ``REACH`` core cycles, and it cannot overflow when this rule is kept and ``PCLK`` runs.
+``LREQ`` rises once the line has ended. After a line longer than ``LEN``, it also waits until the line has
+ended, so it stays low while pixels beyond ``LEN`` still arrive after the flush. It falls when the first
+pixel of the permitted line leaves the input FIFO, a few cycles after the line starts. Because a line may
+only start once the previous line has been fully processed, the input FIFO never holds more than the pixels
+that arrive during one line's lead-in of ``REACH`` core cycles, and it cannot overflow when this rule is
+kept and ``PCLK`` runs.
 
 The gap between lines is then about ``REACH`` plus 15 ``VCLK`` cycles, so with lines of 10,240 pixels the
 chip accepts about 95.5 Mpix/s per plane (the measured figure is in the run records). Shorter lines lose a

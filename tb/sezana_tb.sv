@@ -42,6 +42,7 @@ module sezana_tb;
   localparam int ARM = 4;
   localparam int OUTPUT_ACTIVE = 5;
   localparam int DONE_AT_END = 6;
+  localparam int LONG_EACH_LINE = 7;
 
   // Chip pins
   logic CLK;
@@ -88,6 +89,8 @@ module sezana_tb;
   int   page_count = 0;
   bit   irq_quiet = 1'b0;
   int   lreq_falls = 0;
+  real  clk_edge_ns = 0.0;
+  int   phase_sweep = 0;
   bit   finished = 1'b0;
   logic [7:0] shadow [0:127];
   logic [7:0] unused_data = 8'h00;
@@ -179,6 +182,29 @@ module sezana_tb;
   task automatic complain(input string text);
     errors++;
     $display("%0.3f ns: ERROR bench: %s", $realtime, text);
+  endtask
+
+  // Time of the last rising CLK edge, for the phase of the VCLK edges
+  always @(posedge CLK) clk_edge_ns = $realtime;
+
+  // Let the held raster go from the first VCLK edge that follows a CLK edge by the given fraction of a CLK
+  // period, to within 1/64, so that its next line is sampled at edges of a chosen phase against CLK. At the
+  // stated clocks 32 VCLK periods are 35 CLK periods to within 4 ps, so VCLK edges fall at 32 phases of CLK,
+  // 1/32 apart, and every 32 edges hold one within 1/64 of any phase.
+  task automatic release_at_phase(input real phase);
+    real offset;
+    for (int count = 0; count < 64; count++) begin
+      @(posedge VCLK);
+      offset = ($realtime - clk_edge_ns) / clk_ns - phase;
+      offset = offset - $floor(offset + 0.5);
+      if (offset >= -1.0 / 64.0 && offset <= 1.0 / 64.0) begin
+        #(1.0);
+        u_raster.hold = 1'b0;
+        return;
+      end
+    end
+    complain($sformatf("no VCLK edge within 1/64 of phase %0.3f of CLK in 64 edges", phase));
+    u_raster.hold = 1'b0;
   endtask
 
   task automatic note(input string text);
@@ -381,6 +407,28 @@ module sezana_tb;
             wait (u_raster.holding);
             u_spi.expect_register(INT_STATUS, 8'h00, PAGE_DONE, "page done before the last closing line");
           end
+          LONG_EACH_LINE: begin
+            // The raster holds before each line: once LREQ has risen after a line, its long-line event must
+            // be set; the event is then cleared, except after the last line, and the next line let go at a
+            // phase against CLK. Line k of two pages starts at phase (2 (k - 1) + phase_sweep) / 30, so the
+            // 30 start phases, and with them the phases of the pixels beyond LEN, leave no gap wider than
+            // 0.065 of a CLK period. That is narrower than the last 0.094 of a CLK period, in which a VCLK
+            // edge must fall for the next VCLK edge to come after two CLK edges.
+            for (int line = 1; line <= case_height[id] + 4; line++) begin
+              if (line < case_height[id] + 4) wait (u_raster.holding);
+              else wait (u_raster.lines_sent == lines_before + case_height[id] + 4);
+              wait_lreq(5000.0, $sformatf("after line %0d of page %0d", line - 1, page));
+              #(200.0);
+              if (line > 1)
+                u_spi.expect_register(INT_STATUS, LONG_LINE, LONG_LINE,
+                                      $sformatf("long-line event of line %0d of page %0d", line - 1, page));
+              if (line < case_height[id] + 4) begin
+                u_spi.write(INT_STATUS, LONG_LINE);
+                release_at_phase((2.0 * (line - 1) + phase_sweep) / 30.0);
+                wait (!u_raster.holding);
+              end
+            end
+          end
           OUTPUT_ACTIVE: begin
             wait (u_raster.lines_sent == lines_before + 5);
             #(20000.0);
@@ -498,6 +546,21 @@ module sezana_tb;
 
     run_page(short_line, -1, long_line, NEXT_CASE, SHORT_LINE);
     run_page(long_line, case_height[long_line] + 3, -1, DONE_AT_END, SHORT_LINE | LONG_LINE);
+
+    // Two pages of lines whose pixels beyond LEN still arrive when the flush is done: LREQ rises only after
+    // each line has ended, and every line sets the long-line event, whatever its phase against CLK
+    u_raster.extra_pixels = 2 * case_reach[long_line];
+    u_raster.hold_each = 1'b1;
+    for (int sweep = 0; sweep < 2; sweep++) begin
+      wait_lreq(5000.0, "after a page of long lines");
+      #(200.0);
+      u_spi.write(INT_STATUS, LONG_LINE);
+      note($sformatf("lines that outlast their flush, phase sweep %0d", sweep));
+      phase_sweep = sweep;
+      run_page(long_line, -1, -1, LONG_EACH_LINE, SHORT_LINE | LONG_LINE);
+    end
+    u_raster.extra_pixels = 0;
+    u_raster.hold_each = 1'b0;
     finish_pages();
     u_spi.expect_register(STATUS, 8'h00, 8'h0d, "STATUS after the last page");
     clear_interrupts(SHORT_LINE | LONG_LINE | PAGE_START | PAGE_DONE, SHORT_LINE | PAGE_DONE);

@@ -27,6 +27,8 @@ module sezana_tb_raster (
   bit  disturbed = 1'b0;
   int  rises_since_line = 0;
   bit  sending = 1'b0;
+  int  extra_pixels = 0;
+  bit  hold_each = 1'b0;
   int  lines_sent = 0;
   real line_first_ns = 0.0;
   real line_last_ns = 0.0;
@@ -98,23 +100,26 @@ module sezana_tb_raster (
     rises_since_line = 0;
   endtask
 
-  // Drive one line of width pixels, sampled by the chip on the rising VCLK edges that follow
+  // Drive one line of width pixels, then extra_pixels of noise, sampled by the chip on the rising VCLK edges
+  // that follow
   task automatic drive_line(input int address, input int width, input bit noise,
                             input bit psync_level, input bit psync_after);
+    int length;
+    length = width + extra_pixels;
     sending = 1'b1;
     disturbed = 1'b0;
     #(DRIVE_NS);
     lsync = 1'b1;
     psync = psync_level;
-    for (int x = 0; x < width; x++) begin
-      pixel = noise ? 4'($urandom) : pixel_memory[address + x][3:0];
+    for (int x = 0; x < length; x++) begin
+      pixel = (noise || x >= width) ? 4'($urandom) : pixel_memory[address + x][3:0];
       @(posedge vclk);
       if (x == 0) line_first_ns = $realtime;
-      if (x == width - 1) begin
+      if (x == length - 1) begin
         line_last_ns = $realtime;
 
-        // LREQ falls once the chip takes the line and stays low until its flush
-        if (!disturbed && width > 24 && lreq)
+        // LREQ falls once the chip takes the line and stays low until the line has ended and its flush is done
+        if (!disturbed && length > 24 && lreq)
           complain($sformatf("LREQ is still high at the end of line %0d", lines_sent));
       end
       #(DRIVE_NS);
@@ -160,7 +165,7 @@ module sezana_tb_raster (
   // Send a page of height lines and the four closing lines, whose pixels are noise
   task automatic send_page(input int address, input int height, input int width);
     for (int line = 0; line < height + 4; line++) begin
-      if (line == hold_line) hold = 1'b1;
+      if (line == hold_line || (hold_each && line > 0)) hold = 1'b1;
       if (line < height && !stop_page) begin
         send_line(address + line * width, width, 1'b0, 1'b1, line < height - 1);
         if (line == 0) page_first_ns = line_first_ns;

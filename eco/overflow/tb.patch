@@ -14,9 +14,9 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
  
    // Register map
    localparam logic [6:0] ID = 7'h00;
-@@ -43,6 +46,25 @@
-   localparam int OUTPUT_ACTIVE = 5;
+@@ -44,6 +47,25 @@
    localparam int DONE_AT_END = 6;
+   localparam int LONG_EACH_LINE = 7;
  
 +  // Line flags of an overflow case's script
 +  localparam int PSYNC_LEVEL = 'h01;
@@ -40,7 +40,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
    // Chip pins
    logic CLK;
    logic VCLK;
-@@ -83,6 +105,7 @@
+@@ -84,6 +106,7 @@
  
    // Run state
    string test_name = "";
@@ -48,7 +48,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
    real  clk_ns = CLK_NS;
    int   errors = 0;
    int   page_count = 0;
-@@ -106,6 +129,22 @@
+@@ -109,6 +132,22 @@
    int    pixel_fill = 0;
    int    code_fill = 0;
  
@@ -71,7 +71,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
    sezana_chip dut (
      .VCLK      (VCLK),
      .VID_C     (VID_C),
-@@ -174,6 +213,7 @@
+@@ -177,6 +216,7 @@
  
    // Watch LREQ and IRQ
    always @(negedge LREQ) lreq_falls++;
@@ -79,7 +79,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
    always @(posedge IRQ) if (irq_quiet) complain("IRQ rose while no masked event may occur");
  
    task automatic complain(input string text);
-@@ -227,7 +267,7 @@
+@@ -253,7 +293,7 @@
      string path;
      id = case_count;
      case_count++;
@@ -88,7 +88,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
      for (int k = 0; k < 16; k++) words[k] = 32'hffffffff;
      $readmemh({path, ".cfg.hex"}, words);
      case_name[id] = name;
-@@ -540,8 +580,10 @@
+@@ -603,8 +643,10 @@
      RST_N = 1'b1;
      reset_shadow();
  
@@ -101,7 +101,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
      write_register(INT_MASK, 8'h15);
      u_spi.expect_register(INT_MASK, 8'h15, 8'hff, "first write after reset");
      wait_lreq(3000.0, "after reset");
-@@ -692,13 +734,16 @@
+@@ -755,13 +797,16 @@
          #(200.0);
          if (LREQ !== 1'b0) complain("LREQ is high in reset");
  
@@ -121,7 +121,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
            u_raster.force_line(case_width[tables], 1'b1);
            begin
              #(1.0);
-@@ -1027,12 +1072,840 @@
+@@ -1090,12 +1135,840 @@
      u_spi.expect_register(INT_STATUS, PAGE_START | PAGE_DONE, 8'h3f, "INT_STATUS after the page");
    endtask
  
@@ -962,7 +962,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
      if ($value$plusargs("period_ns=%f", clk_ns)) begin
        if (clk_ns < 1.0 || clk_ns > 100.0) begin
          $display("ERROR bench: +period_ns=%0f is no CLK period", clk_ns);
-@@ -1041,7 +1914,8 @@
+@@ -1104,7 +1977,8 @@
        end
      end
      reset_shadow();
@@ -972,7 +972,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
  
      case (test_name)
        "workload": begin
-@@ -1067,10 +1941,12 @@
+@@ -1130,10 +2004,12 @@
        "spi": begin
          watchdog(300000.0);
          test_spi();
@@ -985,7 +985,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
        end
        "soft_reset": begin
          watchdog(500000.0);
-@@ -1079,10 +1955,20 @@
+@@ -1142,10 +2018,20 @@
        "fifo": begin
          watchdog(1000000.0);
          test_fifo();
@@ -1009,7 +1009,7 @@ diff -ruN a/tb/sezana_tb.sv b/tb/sezana_tb.sv
 diff -ruN a/tb/sezana_tb_raster.sv b/tb/sezana_tb_raster.sv
 --- a/tb/sezana_tb_raster.sv
 +++ b/tb/sezana_tb_raster.sv
-@@ -32,6 +32,8 @@
+@@ -34,6 +34,8 @@
    real line_last_ns = 0.0;
    real page_first_ns = 0.0;
    real page_last_ns = 0.0;
@@ -1018,7 +1018,7 @@ diff -ruN a/tb/sezana_tb_raster.sv b/tb/sezana_tb_raster.sv
  
    initial begin
      pixel = 4'h0;
-@@ -133,6 +135,39 @@
+@@ -138,6 +140,39 @@
      drive_line(address, width, noise, psync_level, psync_after);
    endtask
  
