@@ -92,7 +92,7 @@ then `signoff run --release` at both levels and `make views`.
 | Current density | within the technology LEF's limits | worst 0.678 of the limit |
 | Antennas | the kit's rules | sign-off's check passes and judges the top's wires into all 289 plane inputs; for the output pads' inputs, which it can't judge, the kit's deck with a diode counted only from its layer finds 0 markers (`scripts/antenna_strict.py`) |
 | DRC | none, density after fill | plane 0 (with the kit's extra rules at the release); chip 0, density passes after fill |
-| CI | well inside 180 minutes, aim 20 | 14.3 minutes for `.ci/run` on a clean checkout of 333dec6, with an empty HOME; with release 1.1's bench added, 23.3 minutes on a clean checkout of 31ddf3a (its overflow bench took 872 s, most of it in Verilator's build of the patched chip) |
+| CI | well inside 180 minutes, aim 20 | 14.3 minutes for `.ci/run` on a clean checkout of 333dec6, with an empty HOME; 28.5 minutes on a clean checkout of e252fd8, with release 1.1's bench and the swept long lines of the `cases` run (release 1.1's bench took 1,130 s: 505 s for Verilator's build of the patched chip, then its 12 runs side by side) |
 
 The chip is signed off: R6 is one clean-clone run in which both levels gave SIGNOFF PASS, the release bars
 passed at both levels, and every own check passed. It took 2 h 47 min on 8 threads. Run R7 rebuilt release
@@ -120,6 +120,8 @@ What is open:
   macro only as its LEF states it. Nothing fails under the row.
 - The output FIFO's read paths, the other known weaknesses and the surviving mutants are listed in
   `doc/design_review.rst`.
+- CI takes 28.5 minutes on a clean checkout, above the 20-minute aim. Release 1.1's bench is 19 minutes of
+  it: Verilator's build of the patched chip, then its 12 runs.
 - Nothing has been made in silicon, and the chip has no package or board model in its timing.
 
 ## Documents
